@@ -1,0 +1,462 @@
+Interface of lagcorr
+====================
+
+This page gives everything that can be seen at the ports and registers of
+``lagcorr``. You can verify the block from it together with the reference
+model (``model/lagcorr_model.py``). Cycle numbers count rising edges of
+``clk`` unless ``aclk`` is named. Edge 0 is the edge at which an input is
+first sampled.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table, except the resets
+and the scan controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz (8.696 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 57.5 MHz, divided from ``clk``, rising edges aligned
+   * - ``aresetn``
+     - in
+     - 1
+     -
+     - AXI4-Lite reset, active low, asserted asynchronously
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - Sample word push, at most one per cycle, no back-pressure
+   * - ``smp_frame``
+     - in
+     - 1
+     - ``clk``
+     - First word of a 256-word block, qualified by ``smp_valid``
+   * - ``smp_data``
+     - in
+     - 64
+     - ``clk``
+     - One sample of all 32 receivers. Bit 2i+1 is the sign of receiver i
+       (1 is negative), bit 2i its magnitude (1 is 3, 0 is 1)
+   * - ``vis_valid``
+     - out
+     - 1
+     - ``clk``
+     - Visibility word valid
+   * - ``vis_ready``
+     - in
+     - 1
+     - ``clk``
+     - Consumer ready
+   * - ``vis_data``
+     - out
+     - 32
+     - ``clk``
+     - Visibility total, two's complement
+   * - ``vis_last``
+     - out
+     - 1
+     - ``clk``
+     - Marks word 2,047 of a frame
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 8, 1, 1
+     - ``aclk``
+     - Write address channel
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``aclk``
+     - Write data channel
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``aclk``
+     - Write response channel
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 8, 1, 1
+     - ``aclk``
+     - Read address channel
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``aclk``
+     - Read data channel
+   * - ``irq``
+     - out
+     - 1
+     - ``aclk``
+     - Level interrupt, the OR of the enabled ``IRQ_STATUS`` bits, from a
+       register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``aclk``
+     - Scan chain inputs; chain 7 is the ``aclk`` chain
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``aclk``
+     - Scan chain outputs; tied low in the RTL, connected when the chains
+       are stitched
+
+The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``. Only the low 8 address
+bits are decoded, and the two lowest are ignored.
+
+Samples and products
+--------------------
+
+Each receiver sample is one of four levels. The code (sign, magnitude) maps to
++1 (0, 0), +3 (0, 1), -1 (1, 0) and -3 (1, 1). The product of two samples is
+the product of their levels, so it is one of -9, -3, -1, +1, +3 and +9. A
+masked receiver, and the column history at the first word of each pass,
+contribute a product of 0.
+
+Visibility words
+----------------
+
+A block of 256 words gives 2,048 totals. Word ``w`` of a frame (0 to 2,047)
+is defined by
+
+* ``pass = w / 128``, the tile, with row group ``A = pass / 4`` and column
+  group ``B = pass % 4``;
+* ``lane = (w / 32) % 4``, and ``j = w % 32``;
+* ``row = 8A + 2 lane + j / 16``, ``col = 8B + (j % 16) / 2`` and
+  ``lag = j % 2``.
+
+Its block partial is the sum over the words ``n`` of the block of
+``x_row[n] * x_col[n - lag]``, where ``n - lag`` must lie inside the block.
+Lag 0 has 256 terms and lag 1 has 255. The total of word ``w`` in an
+integration is the block partial of the first block, to which the partial of
+every later block is added with saturation to the range -2^31 to 2^31-1. A
+saturated add sets ``IRQ_STATUS.SAT``.
+
+Word ``w`` is also the lane word at address ``(pass * 32) + j`` of lane
+``lane``, and the window addresses it as ``VIS_ADDR = w``.
+
+Tile ``(A, B)`` therefore gives lags 0 and +1 of the pairs between group
+``A`` and group ``B``, and tile ``(B, A)`` gives lags 0 and -1 of the same
+pairs. On the diagonal tiles (``A = B``) lag 1 of ``(row, col)`` and lag 1 of
+``(col, row)`` are the +1 and -1 lags of one pair.
+
+Sample input
+------------
+
+A push is a cycle with ``smp_valid`` high. A block is a push with
+``smp_frame`` high followed by 255 pushes with ``smp_frame`` low. Pushes may
+have any number of idle cycles between them. The input is never stalled.
+
+The write side is in one of three states for the next push:
+waiting for a frame start, filling a buffer, or dropping a block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Push with ``smp_frame``
+     - Push without ``smp_frame``
+   * - Waiting
+     - Take a free buffer and store word 0. With no free buffer, drop the
+       block (``IRQ_STATUS.DROP``, drop count + 1)
+     - Ignore. The first such push after a stored or dropped block sets
+       ``IRQ_STATUS.FRAME`` and adds 1 to the frame error count
+   * - Filling
+     - The block so far is short. Discard it (``IRQ_STATUS.FRAME``, frame
+       error count + 1) and start again at word 0 in the same buffer
+     - Store the word. Word 255 completes the block, which joins the
+       queue of blocks to process
+   * - Dropping
+     - Start a new block as in the waiting state
+     - Ignore; after word 255 return to waiting
+
+While the run enable is off (``CTRL.RUN`` at 0, or the block stopped at the
+end of an integration), every stored block that has not started is
+discarded, pushes are ignored, and the write side waits for a frame start.
+Nothing in this case sets a flag or a count, and the pushes that follow
+before the next frame start are ignored without a frame error. A new
+integration therefore uses only blocks whose frame start came after
+``CTRL.RUN`` was set.
+
+Blocks are processed in the order they were completed. A dropped block,
+and a discarded one, does not count towards ``INT_LEN``.
+
+A push at edge ``t`` is stored whatever the state of the processing side,
+including a freeze of the global enable.
+
+Processing
+----------
+
+A stored block starts when the run enable is on and the previous block has
+issued its last buffer read. A block takes 4,608 cycles (16 passes of 288)
+from its start to the start of the next one when the next is waiting. The
+first block of an integration, counted from a core reset, a ``RESTART`` or
+the end of the previous integration, overwrites the totals. Every later block
+adds to them. ``INT_LEN`` and ``RX_MASK`` are taken when the first block of
+an integration starts, and hold for the whole integration.
+
+An integration ends when its ``INT_LEN``-th block has written its last total.
+Then ``IRQ_STATUS.DONE`` is set, the integration count adds 1, and the lanes
+hold a completed integration (``STATUS.COMPLETE``). If ``CTRL.STOP_AT_END`` is
+1 when the last block of an integration issues its last buffer read, no
+further block starts. The core sets ``STATUS.STOPPED``, and ``CTRL.RUN``
+reads 0 from the second ``aclk`` edge after that.
+
+``RESTART`` makes the next block that starts the first of a new integration.
+The integration in progress is abandoned without ``DONE``, emission or a stop.
+A ``RESTART`` written while a block is running affects only later blocks.
+
+Emission
+--------
+
+When a block that is the first of an integration starts and the lanes hold a
+completed integration, the block emits it. The 2,048 totals leave in word
+order, with ``vis_last`` on word 2,047. ``STATUS.COMPLETE`` is cleared when
+such a block starts. The stream is a valid/ready stream: a word is
+transferred at each edge where ``vis_valid`` and ``vis_ready`` are both
+high, and ``vis_data`` and ``vis_last`` hold while ``vis_valid`` is high and
+``vis_ready`` is low.
+
+The emission reads the old totals of each pass during the pass's own
+accumulation, at most one word every two cycles, into a four-entry FIFO.
+When the FIFO cannot take the next read the global enable drops, and the
+whole processing side holds until it can. With ``vis_ready`` high, an
+emitting block takes exactly as long as a silent one.
+
+Throughput
+----------
+
+With ``vis_ready`` high and the next block stored in time, consecutive blocks
+start 4,608 cycles apart, and so do the first words of consecutive frames at
+``INT_LEN`` = 1.
+
+Register map
+------------
+
+Registers are 32 bits wide on word addresses. Reserved bits read 0 and
+ignore writes. Writes honour ``WSTRB`` byte by byte. An address that is not
+in the table answers SLVERR, with read data 0, and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C43_0108
+     - [31:16] 0x4C43, [15:8] version 1, [7:0] tile rows (8)
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RUN``, [1] ``RESTART`` (write 1, reads 0), [2] ``STOP_AT_END``
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - see below
+     - [0] ``IDLE``, [1] ``BUSY``, [2] ``COMPLETE``, [3] ``STOPPED``,
+       [4] ``CORE_READY``, [5] ``EMITTING``
+   * - 0x0C
+     - ``INT_LEN``
+     - RW
+     - 1
+     - [15:0] blocks per integration; 0 acts as 1
+   * - 0x10
+     - ``RX_MASK``
+     - RW
+     - 0
+     - [31:0] a 1 masks receiver i
+   * - 0x14
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [3:0] as ``IRQ_STATUS``
+   * - 0x18
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``DONE`` integration done, [1] ``SAT`` saturation,
+       [2] ``DROP`` dropped block, [3] ``FRAME`` frame error
+   * - 0x1C
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - [31:0] blocks processed since the core reset
+   * - 0x20
+     - ``INT_COUNT``
+     - RO
+     - 0
+     - [31:0] integrations completed since the core reset
+   * - 0x24
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - [15:0] dropped blocks, [31:16] frame errors; each stops at 0xFFFF
+   * - 0x28
+     - ``VIS_ADDR``
+     - RW
+     - 0
+     - [10:0] word index of the window
+   * - 0x2C
+     - ``VIS_DATA``
+     - RW
+     - 
+     - Lane word at ``VIS_ADDR``; ``VIS_ADDR`` adds 1 (modulo 2,048) after
+       each access that answers OKAY
+
+``STATUS`` fields:
+
+* ``IDLE``: no block is running and every total of the last block is
+  written.
+* ``BUSY``: a block is running.
+* ``COMPLETE``: the lanes hold a completed integration that has not been
+  emitted or overwritten.
+* ``STOPPED``: processing stopped at the end of an integration because of
+  ``STOP_AT_END``. Cleared by a ``CTRL`` write with ``RUN`` at 1.
+* ``CORE_READY``: the core is out of reset.
+* ``EMITTING``: a frame has started and its last word has not been
+  transferred.
+
+``BLOCK_COUNT`` counts a block when it starts. The counts, ``STATUS`` and
+``IRQ_STATUS`` are registers of the core, reset by ``rst_n`` alone.
+
+The window
+----------
+
+``VIS_DATA`` reads or writes lane word ``VIS_ADDR`` when ``CTRL.RUN`` is 0,
+``STATUS.IDLE`` is 1 and ``STATUS.CORE_READY`` is 1. Otherwise the access
+answers SLVERR, reads 0 and changes nothing. A window write applies
+``WSTRB`` to the bytes of the word and clears ``STATUS.COMPLETE``, so a
+memory test is never emitted. A window read does not change
+``STATUS.COMPLETE``.
+
+Writing totals through the window in the middle of an integration and then
+setting ``RUN`` continues the integration from the written totals.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave serves one transaction at a time. ``AWREADY`` and ``WREADY`` are
+high while the slave is idle and has not yet taken that channel, so the
+address and data may come in either order or together. ``ARREADY`` is high
+while the slave is idle and holds neither half of a write. When a complete
+write and a read address are both present at one ``aclk`` edge, the write is
+served first, then the read. A read and a write of one register therefore
+return the value after the write. A read address that arrives while only one
+half of a write has been taken is served first, and the write waits for its
+other half. ``BVALID`` and ``RVALID`` hold until ``BREADY`` or ``RREADY``.
+
+A write to a read-only register (``ID``, ``STATUS``, the counts) answers OKAY
+and changes nothing. A ``CTRL`` write whose ``WSTRB[0]`` is 0 is no write: it
+raises no command.
+
+Response latency from the edge that completes the request: register writes
+and reads answer at the next ``aclk`` edge, window accesses within four
+``aclk`` edges.
+
+Commands from the register side reach the core as one ``aclk`` cycle pulse,
+which the core takes at exactly one ``clk`` edge. Writing ``IRQ_STATUS``
+clears the bits written with 1 at that edge. An event in the same ``clk``
+cycle sets its bit again, so an event is never lost to a clear.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a
+two-stage synchronizer of its own clock. In ``test_mode`` the synchronizers
+are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - First accepting edge after release
+   * - ``rst_n``
+     - Pushes are ignored, ``vis_valid`` is 0, window accesses answer
+       SLVERR, ``STATUS.CORE_READY`` is 0. The AXI4-Lite slave keeps
+       running
+     - The third ``clk`` edge after ``rst_n`` rises takes a push. A window
+       access is served once ``CORE_READY`` reads 1
+   * - ``aresetn``
+     - Every AXI4-Lite ready and valid is 0 and ``irq`` is 0. The registers
+       return to their reset values, so ``CTRL.RUN`` is 0: the core finishes
+       the block it is running and stops, and discards stored blocks
+     - The third ``aclk`` edge after ``aresetn`` rises can take an address
+       or data handshake
+
+A core reset during an emission ends the frame at once, without
+``vis_last``. The next frame is whole. A core reset clears the counts,
+``STATUS`` and ``IRQ_STATUS``, and the next block that starts is the first of
+an integration with nothing to emit. A core reset leaves the register side,
+including ``CTRL.RUN``, as it was, so the core starts again at the next frame
+start if ``RUN`` is 1.
+
+A window access in flight when ``rst_n`` is asserted answers SLVERR. One in
+flight when ``aresetn`` is asserted is abandoned with the rest of the AXI4-Lite
+state.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register at one edge
+     - The write is served first; the read returns the new value
+   * - ``IRQ_STATUS`` write-1-to-clear and a new event in one ``clk``
+     - The event wins; the bit stays 1
+   * - Window access and emission
+     - Cannot meet: the window needs ``RUN`` at 0 and ``IDLE``
+   * - Window access and a block start
+     - Cannot meet: no block starts while ``RUN`` is 0
+   * - ``RESTART`` and ``STOP_AT_END`` together
+     - ``RESTART`` abandons the running integration, so the stop happens at
+       the end of the next complete integration
+   * - ``RESTART`` and a block start in one ``clk`` cycle
+     - The block that starts is not affected; the next one is the first of
+       an integration
+   * - Push during a freeze
+     - Stored as usual; the write side never freezes
+   * - ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops at
+     the end of an integration
+     - The write wins: ``RUN`` stays 1, ``STOPPED`` is cleared and processing
+       goes on with the next stored block
+   * - Frame start with both buffers full
+     - The block is dropped whole

@@ -1,0 +1,393 @@
+lagcorr: specification and plan
+===============================
+
+``lagcorr`` is one sub-band instance of the SoC's cross-correlator. It takes
+32 receivers of 2-bit sign/magnitude samples at 6.0 MS/s, forms every ordered
+pair of receivers at lags 0, +1 and -1 with 4-level weights (products of
+-9, -3, -1, +1, +3 and +9), and integrates the products into 2,048 saturating
+32-bit totals. The SoC places four copies, one per sub-band of the front
+end's channelizer. The block is hardened as one flat macro on IHP SG13G2 at
+115 MHz.
+
+The ports, registers and the behaviour seen at them are given in the
+interface description (``doc/interface.rst``). This page gives the
+structure, the pass schedule, the clocking and the floorplan, and derives the
+main sizes and margins. The reference model is ``model/lagcorr_model.py``.
+
+The design is one level. A partition boundary would cut the global enable
+and the operand broadcast, which both span the array, so no budget is split
+between levels and the IR-drop limit of 3% applies to the block alone.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Derivation
+   * - Receivers
+     - 32
+     - Fixed by the front end
+   * - Block
+     - 256 samples
+     - One sample buffer word holds one sample time of all receivers
+   * - ``TILE_ROWS``
+     - 8
+     - Chosen from the placed cell count (see Size)
+   * - Tile columns
+     - 8
+     - Fixed
+   * - Cells
+     - 8 x 8 x 2 = 128
+     - One product and one 13-bit accumulator each
+   * - Passes per block
+     - (32 / 8) x (32 / 8) = 16
+     - One per tile (row group, column group)
+   * - Partials per lane per pass
+     - 2 rows x 8 columns x 2 lags = 32
+     - Sets the unload mux at 32:1
+   * - Accumulator
+     - 13 bits signed
+     - 256 x 9 = 2,304 fits in -4,096 to 4,095
+   * - Totals
+     - 4 lanes x 512 = 2,048
+     - 32 x 32 ordered pairs x 2 lags
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - a
+     - ``sample_buffer``
+     - Input registers, frame alignment and write address, two
+       ``sram_256x64`` (``u_buf0``, ``u_buf1``) in ping-pong, the block queue,
+       the replay address, read-data registers at each macro's pins
+   * - b
+     - ``operand_select``
+     - Ping-pong read mux, row group and column group select, receiver mask,
+       one word of column history, a valid bit with every operand, broadcast
+       registers replicated per array row
+   * - c
+     - ``corr_array``, ``corr_cell``
+     - 8 x 8 x 2 cells; each forms the product of its row operand and its
+       column operand (current for lag 0, previous for lag 1) and adds it to
+       its accumulator; the first product of a pass loads instead of adding
+   * - d
+     - ``acc_lane`` (``u_lane0`` to ``u_lane3``)
+     - 32:1 unload mux over two array rows, read-modify-write on one
+       ``sram_512x32`` (port A reads, port B writes), 32-bit saturating add,
+       saturation flag; the emission and window reads on port A
+   * - e
+     - ``pass_scheduler``
+     - Block and pass sequencing, the fill and unload timing, integration
+       count, run enable, the global enable, status and counts of the core,
+       command edge detection
+   * - f
+     - ``axi_regs``
+     - AXI4-Lite slave on ``aclk``, the configuration registers, the window
+       handshake, the interrupt
+   * -
+     - ``vis_output``
+     - Emission read sequence, FIFO, the ``vis_*`` stream
+   * -
+     - ``sram_256x64``, ``sram_512x32``, ``clock_gate``, ``reset_sync``
+     - Wrappers of the kit's SRAM macros, of ``sg13g2_slgcp_1`` and of the
+       two-stage reset synchronizer
+
+Pass schedule
+-------------
+
+The scheduler counts the cycles of a pass from 0 to 287. Every count below
+advances only while the global enable is high. Word ``n`` of a pass has its
+replay address registered at count ``n`` (0 to 255). It reaches the
+accumulators five edges later, through these registers:
+
+#. replay address register;
+#. the macro's own input latch (access, 5.2 ns clock to data at the slow
+   corner);
+#. read-data register at the macro's pins;
+#. group-select register (row group, column group, mask, column history);
+#. broadcast register, replicated per array row;
+#. the accumulator.
+
+Nothing but a register sits between a macro's data pins and the next edge.
+
+The accumulators take word 255 of pass ``p`` at count 260. The unload then
+selects partial ``j`` (0 to 31) in each lane at count 261 + ``j``, which runs
+over into counts 0 to 4 of the next pass. The next pass's word 0 reaches the
+accumulators at its count 5, the cycle after the last partial is selected, and
+loads instead of adding. A pass therefore takes 256 + 32 = 288 cycles and a
+block 16 x 288 = 4,608 cycles, against the limit of 4,700 and the 4,907
+cycles that 256 samples take at 6.0 MS/s. The accumulators' clock gates open
+only for a valid word under the global enable, so they hold through the
+unload.
+
+The lane's read-modify-write has four stages: partial select and total read
+on port A; read-data register at the macro's pins (6.6 ns clock to data at
+the slow corner); saturating add; write on port B. Partial ``j`` of pass
+``p`` is written to lane address ``32p + j`` three edges after it is
+selected. Each total is touched once a block, so the stages never meet on one
+address. Every partial carries its own overwrite flag, the one of the block
+that formed it.
+
+Emission reads lane word ``32k'`` of the emitting pass at count ``6 + 2k``
+(``k`` = 0 to 127, lane ``k / 32``, address ``32p + k % 32``). The unload of
+the previous pass reads port A up to count 4 and the unload of this pass from
+count 261, so port A has one owner in every cycle. The read data passes the
+pin register into the FIFO two edges after the read.
+
+Each word in the fill carries its own tags (valid, first of pass, buffer,
+mask), so a setting changes at the stage that uses it even when the pipeline
+holds the end of one block and the start of the next.
+
+Blocks follow each other without a gap: when a stored block is waiting and
+the run enable is on at count 287 of pass 15, its pass 0 starts at the next
+count 0.
+
+Global enable
+-------------
+
+The global enable is one register in the scheduler. It is computed from
+registered status only, the FIFO level and the read requests in flight, and
+drops when the FIFO could not take an emission read that the next cycle
+would make. When it is low, every replay address, macro read enable,
+broadcast and history register, accumulator, unload stage and emission read
+holds in the same cycle, so a freeze may fall on any cycle of a pass. The
+write side of the sample buffer never freezes. The accumulators take the
+enable through ``clock_gate`` cells (``sg13g2_slgcp_1``, one per cell pair,
+test enable from ``scan_en``), and the other loads take it as a data enable,
+about 2,500 flops in all. The path has no pipeline stage, because a stage
+would let one register run a cycle ahead of the others.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 8.696 ns (115 MHz)
+     - Core clock; 40 ns in scan shift
+   * - ``aclk``
+     - ``aclk``
+     - 17.392 ns (57.5 MHz)
+     - Divided from ``clk`` by the chip's clock generator, rising edges
+       aligned with ``clk``; 40 ns in scan shift
+
+The two clocks are timed together as one synchronous pair, with no exception
+between them. The chip's divider differs by 0.17 ns in clock-to-output
+between corners, and the integration notes allow an offset of 0.35 ns between
+the two clock pins. The constraints add that offset to the normal
+uncertainty, so paths between the clocks carry 0.61 ns of setup and 0.40 ns
+of hold uncertainty.
+
+Crossings between the domains follow two rules, because ``aclk`` samples
+only every other ``clk`` edge:
+
+* A command from ``aclk`` to ``clk`` is a pulse one ``aclk`` cycle long. The
+  core takes it at the first ``clk`` edge that sees it, by comparing it with
+  its own copy from the previous edge. No toggle crosses, because a reset of
+  one side would leave a toggle pair out of step.
+* An event from ``clk`` to ``aclk`` is held in a sticky register of the core
+  until software clears it. Configuration is held in ``aclk`` registers that
+  change only on an AXI4-Lite write.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer of its own clock behind the
+``reset_sync`` wrapper. Every register that the other domain reads is reset
+synchronously from its own domain's synchronized reset, so the other domain
+never sees an asynchronous change. In ``test_mode`` the synchronizers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 8.696 and 17.392 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns each
+
+Core and register side
+----------------------
+
+The register side (``axi_regs``, on ``aclk``) and the core (on ``clk``)
+exchange only these signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Kind
+     - Meaning
+   * - ``cfg_run``, ``cfg_stop_at_end``
+     - ``aclk``
+     - level
+     - ``CTRL.RUN`` and ``CTRL.STOP_AT_END``
+   * - ``cfg_int_len[15:0]``, ``cfg_rx_mask[31:0]``
+     - ``aclk``
+     - level
+     - ``INT_LEN`` and ``RX_MASK``
+   * - ``win_addr[10:0]``, ``win_wdata[31:0]``, ``win_wstrb[3:0]``
+     - ``aclk``
+     - level
+     - Window address, data and byte strobes, stable from the request until
+       the response
+   * - ``cmd_restart``, ``cmd_resume``, ``cmd_win_read``, ``cmd_win_write``,
+       ``cmd_irq_clear[3:0]``
+     - ``aclk``
+     - pulse
+     - ``RESTART``; a ``CTRL`` write with ``RUN`` at 1; window requests;
+       ``IRQ_STATUS`` write-1-to-clear
+   * - ``sts_idle``, ``sts_busy``, ``sts_complete``, ``sts_stopped``,
+       ``sts_core_ready``, ``sts_emitting``
+     - ``clk``
+     - level
+     - ``STATUS`` fields
+   * - ``irq_status[3:0]``
+     - ``clk``
+     - sticky
+     - ``IRQ_STATUS``
+   * - ``block_count[31:0]``, ``int_count[31:0]``, ``drop_count[15:0]``,
+       ``frame_count[15:0]``
+     - ``clk``
+     - level
+     - The counts
+   * - ``win_rdata[31:0]``
+     - ``clk``
+     - level
+     - Window read data, held until the next window read
+
+A window request is taken by the core at edge ``e``. The lane macro samples
+the request at ``e + 1``, the read data reaches the pin register at ``e + 2``
+and ``win_rdata`` at ``e + 3``. The register side answers at the third
+``aclk`` edge after it raised the request, and answers SLVERR if it saw
+``sts_core_ready`` low at any ``aclk`` edge while it waited. ``CTRL.RUN`` is
+cleared at each ``aclk`` edge that sees ``sts_stopped`` high, unless
+``CTRL`` is written at that edge.
+
+Scan
+----
+
+Scan is inserted by the flow: flops are swapped for scan flops after the
+floorplan and stitched by location after global placement into 8 chains. The
+``aclk`` flops form chain 7 alone. No chain crosses a clock domain, and none
+ends on a synchronizer's first stage. The scan ports stand in the RTL with the
+outputs tied low, and are listed in the sign-off configuration as inserted.
+
+Floorplan
+---------
+
+The data flows west to east: samples, buffers, array, lanes, stream.
+
+The macros take 2 x 93,181 + 4 x 150,650 = 788,962 um2. With about 29,000
+placed cells at 11 um2 on average, scan flops included, the standard cells
+take about 320,000 um2, and with the 3,000 scan flops at 64 um2 counted at
+their full size about 475,000 um2. At 54% utilization (cells and macros over
+the core) the core is then about 2.34 mm2, which is first set at 1,700 x
+1,380 um (aspect 1.23). The outline is fixed at RTL freeze from the measured
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Place
+     - Orientation
+   * - ``u_buf0``
+     - 784.48 x 118.78
+     - North-west corner
+     - R0, pins face south
+   * - ``u_buf1``
+     - 784.48 x 118.78
+     - South-west corner
+     - MX, pins face north
+   * - ``u_lane0``
+     - 685.49 x 219.77
+     - North-east corner
+     - R0, pins face south
+   * - ``u_lane1``
+     - 685.49 x 219.77
+     - Below ``u_lane0``, 230 um channel
+     - MX, pins face north
+   * - ``u_lane2``
+     - 685.49 x 219.77
+     - Below ``u_lane1``, 40 um gap
+     - R0, pins face south
+   * - ``u_lane3``
+     - 685.49 x 219.77
+     - South-east corner, 230 um channel to ``u_lane2``
+     - MX, pins face north
+
+The lane stack is 4 x 219.77 + 230 + 40 + 230 = 1,379.1 um high, which fits
+the 1,380 um core. Every kit macro has all its pins on one long edge, so each
+faces open logic. The sample input and write control sit on the west edge
+between the buffers, and each buffer's read registers sit along its pin row.
+The array fills the centre-west, with row 0 at the top, rows broadcast west
+to east and columns north to south. Lanes 0 and 1 share the north channel
+and serve array rows 0 to 3, lanes 2 and 3 the south channel and rows 4 to
+7. The unload muxes, the scheduler and ``vis_output`` stand between the
+array and the lanes, and the stream leaves through the 40 um gap to the east
+pins. The AXI4-Lite pins and ``axi_regs`` use the 230 um gap between
+``u_buf0`` and ``u_lane0`` on the north edge. Clock, reset and scan pins are
+at the centre of the south edge.
+
+Signals route on Metal1 to Metal5. The grid uses the Metal1 rails, vertical
+TopMetal1 straps, which are the block's supply pins, and Metal5 straps across
+each macro's upright Metal4 supply pins. TopMetal2 is left to the chip.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Why it binds
+   * - Lane read data to its pin register
+     - 6.6 ns access leaves about 1 ns after derate, uncertainty and a scan
+       flop's setup
+   * - Unload mux and saturating add to port B
+     - 32:1 mux of 13 bits, then a 32-bit add and clamp, across the channel
+   * - Global enable
+     - One register to about 2,500 loads across the die in one cycle
+   * - Buffer read data and broadcast
+     - 5.2 ns access, then 64 bits to the whole array
+   * - Clock insertion
+     - At most 2.7 ns at the slow corner, which leaves little useful skew
+
+Setup uncertainty is 0.26 ns and hold 50 ps, with 5% OCV at the slow
+(1.08 V, 125 C) and fast corners. Placed timing at the slow corner with scan,
+clock gates, OCV and uncertainty must come within 5% of the period (WNS no
+worse than -0.43 ns) before routing starts.
+
+Size
+----
+
+The customer's estimate is 29,000 cells as placed. ``TILE_ROWS`` is set to 8
+or 16, whichever comes nearer 29,000 as placed. 4 rows is excluded, because
+32 passes of 272 cycles give 8,704 cycles a block against the limit of
+4,700. 16 rows doubles the array and the enable's loads, makes the unload mux
+64:1, needs 256 emission reads in each 256-cycle accumulate window, and needs
+a larger floorplan.

@@ -1,0 +1,74 @@
+# lagcorr flow settings
+
+export DESIGN_NAME = lagcorr
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export WORK_HOME ?= $(PROJECT_HOME)/build/flow
+export FLOW_VARIANT ?= base
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
+export SDC_FILE = $(PROJECT_HOME)/constraints/lagcorr.sdc
+
+# The SDC is read again after the tree, when SDC_FILE is no longer set.
+export PROJECT_SDC = $(SDC_FILE)
+
+# Libraries at the slow and fast corners, SRAM views included
+export SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where the clock is met.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(macro).gds)
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan: core 1,700.16 x 1,379.70 um (whole sites and rows) inside a die
+# with a margin of 9.60 um at the sides and 11.34 um at the top and bottom
+export DIE_AREA = 0 0 1719.36 1402.38
+export CORE_AREA = 9.60 11.34 1709.76 1391.04
+export MAKE_TRACKS = $(PROJECT_HOME)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_HOME)/flow/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_replace.tcl)
+export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_stitch.tcl)
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/pins.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.06
+export TNS_END_PERCENT = 100
+
+# Clock tree: the kit's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/pre_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Reports
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,51 @@
+# lagcorr sign-off configuration
+
+include = "signoff/lagcorr.limits.toml"
+design = "design.json"
+patience = 4
+
+# clk and aclk have aligned rising edges and are timed as one synchronous pair
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/lagcorr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lagcorr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lagcorr/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lagcorr.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lagcorr.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# kit memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# clocks and resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset is released through a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift"

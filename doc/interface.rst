@@ -226,7 +226,10 @@ an integration starts, and hold for the whole integration.
 
 An integration ends when its ``INT_LEN``-th block has written its last total.
 Then ``IRQ_STATUS.DONE`` is set, the integration count adds 1, and the lanes
-hold a completed integration (``STATUS.COMPLETE``). If ``CTRL.STOP_AT_END`` is
+hold a completed integration. ``STATUS.COMPLETE`` shows this until a block
+that emits the integration starts, or a window write. When that block starts
+before the last total is written, as it does with blocks back to back,
+``COMPLETE`` is not set at all. If ``CTRL.STOP_AT_END`` is
 1 when the last block of an integration issues its last buffer read, no
 further block starts. The core sets ``STATUS.STOPPED``, and ``CTRL.RUN``
 reads 0 from the second ``aclk`` edge after that.
@@ -358,8 +361,12 @@ The window
 ----------
 
 ``VIS_DATA`` reads or writes lane word ``VIS_ADDR`` when ``CTRL.RUN`` is 0,
-``STATUS.IDLE`` is 1 and ``STATUS.CORE_READY`` is 1. Otherwise the access
-answers SLVERR, reads 0 and changes nothing. A window write applies
+``STATUS.IDLE`` is 1 and ``STATUS.CORE_READY`` is 1 at the ``aclk`` edge that
+takes the request. Otherwise the access answers SLVERR, reads 0 and changes
+nothing. An access that is taken answers at the fourth ``aclk`` edge after the
+request. It answers SLVERR with data 0 if ``CORE_READY`` is 0 at any ``aclk``
+edge from the one that takes it to the one that answers, and a write may then
+have reached the lane or not. A window write applies
 ``WSTRB`` to the bytes of the word and clears ``STATUS.COMPLETE``, so a
 memory test is never emitted. A window read does not change
 ``STATUS.COMPLETE``.

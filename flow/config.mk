@@ -46,13 +46,15 @@ export FASTROUTE_TCL = $(PROJECT_HOME)/flow/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_replace.tcl)
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/floorplan.tcl
-export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl
 
-# Placement
+# Placement: cells take about a third of the free core, so spread them only
+# a fifth of the way from their lowest density to full
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_stitch.tcl)
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.06
 export TNS_END_PERCENT = 100
@@ -68,7 +70,5 @@ export POST_CTS_TCL = $(PROJECT_HOME)/flow/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# Reports
-export SKIP_REPORT_METRICS ?= 0

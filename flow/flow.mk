@@ -6,14 +6,15 @@ FLOW_CONFIG = $(CURDIR)/flow/config.mk
 FLOW_BUILD = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/lagcorr/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/lagcorr/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/lagcorr/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
-OPENROAD_BATCH = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+PLACED_DATABASE ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: synth floorplan place cts route final gds unit-report ci-flow check-placed \
-  check-floorplan test-floorplan
+  check-floorplan test-placed test-floorplan report-timing
 
-# Stages, each saving its database
+# Stages, each saving its database under build/flow
 synth:
 	$(ORFS) synth
 
@@ -36,18 +37,56 @@ gds: final
 
 # Cells, flops and area by unit
 unit-report:
-	mkdir -p $(FLOW_REPORTS)
-	yosys -q -c flow/unit_report.tcl -l $(FLOW_REPORTS)/unit_report.log
+	python3 flow/unit_report.py $(FLOW_REPORTS)
 
 # Synthesis through global placement, then the placed checks
 ci-flow:
 	$(ORFS) 3_3_place_gp
-	$(MAKE) --no-print-directory check-placed check-floorplan
+	$(MAKE) --no-print-directory unit-report check-placed check-floorplan test-placed test-floorplan
 
+# Constraints, macros and supplies of the placed design in every mode. The
+# flow's run target hides the exit code, so each mode leaves a result file.
 check-placed:
-	FLOW_DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb PROJECT_HOME=$(CURDIR) \
-	  $(OPENROAD_BATCH) flow/check_placed.tcl
+	@for mode in flow func shift; do \
+	  result=$(FLOW_REPORTS)/check_placed_$$mode.ok; \
+	  rm -f $$result; \
+	  env $$(test $$mode = flow || echo SIGNOFF_MODE=$$mode) CHECK_DATABASE=$(PLACED_DATABASE) \
+	    CHECK_RESULT=$$result $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=check_placed_$$mode > /dev/null 2>&1; \
+	  grep "^check_placed:" $(FLOW_LOGS)/check_placed_$$mode.log; \
+	  test -f $$result || exit 1; \
+	done
 
 check-floorplan:
-	FLOW_DATABASE=$(FLOW_RESULTS)/3_3_place_gp.odb PROJECT_HOME=$(CURDIR) \
-	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+	CHECK_DATABASE=$(PLACED_DATABASE) PROJECT_HOME=$(CURDIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO"; \
+	  exit $${PIPESTATUS[0]}
+
+# Each check must refuse its bad input under tests/cases
+test-placed:
+	@echo "test-placed: expecting a failure on tests/cases/constraints_unmatched.sdc"
+	@rm -f $(FLOW_REPORTS)/test_placed.ok
+	@CHECK_DATABASE=$(PLACED_DATABASE) CHECK_RESULT=$(FLOW_REPORTS)/test_placed.ok \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=test_placed \
+	  PROJECT_SDC=$(CURDIR)/tests/cases/constraints_unmatched.sdc > /dev/null 2>&1 || true
+	@test ! -f $(FLOW_REPORTS)/test_placed.ok || { echo "test-placed: FAIL, the check passed"; exit 1; }
+	@grep -q "FAIL a constraint matches nothing.*smp_strobe" $(FLOW_LOGS)/test_placed.log || \
+	  { echo "test-placed: FAIL, the check did not name smp_strobe"; exit 1; }
+	@echo "test-placed: ok, the check refused the unmatched port"
+
+test-floorplan:
+	@echo "test-floorplan: expecting a failure on tests/cases/floorplan_wrong_orientation.tcl"
+	@if MACRO_SETTINGS=tests/cases/floorplan_wrong_orientation.tcl CHECK_DATABASE=$(PLACED_DATABASE) \
+	  PROJECT_HOME=$(CURDIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_REPORTS)/test_floorplan.log 2>&1; then \
+	  echo "test-floorplan: FAIL, the check passed"; exit 1; fi
+	@grep -q "u_lane1 has orientation 'R0'" $(FLOW_REPORTS)/test_floorplan.log || \
+	  { echo "test-floorplan: FAIL, the check did not name u_lane1"; exit 1; }
+	@echo "test-floorplan: ok, the check refused u_lane1 turned R0"
+
+# Size and timing of a stage, by default the placed design
+REPORT_STAGE ?= 3_place
+report-timing:
+	REPORT_DATABASE=$(FLOW_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=$(FLOW_RESULTS)/$(REPORT_STAGE).sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+	  > /dev/null 2>&1; grep -v "^read_liberty\|^\[INFO ODB" $(FLOW_LOGS)/report_$(REPORT_STAGE).log

@@ -9,18 +9,6 @@ proc microns {value} {
   return [format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
-proc macro_box {pattern} {
-  foreach {name master place orientation} $::macro_placement {
-    if {$name ne $pattern} continue
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] eq $master && [string match "*${pattern}*" [$inst getName]]} {
-        return [$inst getBBox]
-      }
-    }
-  }
-  error "pins: no placed macro for $pattern"
-}
-
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -36,20 +24,33 @@ proc port_names {patterns} {
   return $names
 }
 
+# Find the placed macros
+set boxes {}
+foreach {pattern master place orientation} $macro_placement {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*${pattern}*" [$inst getName]]} {
+      dict set boxes $pattern [$inst getBBox]
+    }
+  }
+  if {![dict exists $boxes $pattern]} {
+    error "pins: no placed macro for $pattern"
+  }
+}
+
 # Keep pins clear of the macro edges by this much
 set clearance [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
 
 # Samples on the west edge between the buffers
-set upper [macro_box u_buf0]
-set lower [macro_box u_buf1]
+set upper [dict get $boxes u_buf0]
+set lower [dict get $boxes u_buf1]
 set from [expr {[$lower yMax] + $clearance}]
 set to [expr {[$upper yMin] - $clearance}]
 set_io_pin_constraint -pin_names [port_names {smp_*}] -region left:[microns $from]-[microns $to]
 puts "pins: smp_* on the west edge from [microns $from] to [microns $to] um"
 
 # Visibility stream on the east edge through the gap between u_lane1 and u_lane2
-set upper [macro_box u_lane1]
-set lower [macro_box u_lane2]
+set upper [dict get $boxes u_lane1]
+set lower [dict get $boxes u_lane2]
 set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set from [expr {[$lower yMax] + $margin}]
 set to [expr {[$upper yMin] - $margin}]
@@ -57,8 +58,8 @@ set_io_pin_constraint -pin_names [port_names {vis_*}] -region right:[microns $fr
 puts "pins: vis_* on the east edge from [microns $from] to [microns $to] um"
 
 # AXI4-Lite and interrupt on the north edge between u_buf0 and u_lane0
-set west [macro_box u_buf0]
-set east [macro_box u_lane0]
+set west [dict get $boxes u_buf0]
+set east [dict get $boxes u_lane0]
 set from [expr {[$west xMax] + $clearance}]
 set to [expr {[$east xMin] - $clearance}]
 set_io_pin_constraint -pin_names [port_names {s_axi_* irq}] -region top:[microns $from]-[microns $to]

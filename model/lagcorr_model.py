@@ -128,8 +128,8 @@ def to_signed(value):
     return value - (1 << 32) if value & 0x80000000 else value
 
 
+# a block that has started runs until finish() is called
 class Lagcorr:
-    """Block-level model: a running block stays running until finish() is called."""
 
     def __init__(self):
         self.frames = []
@@ -138,8 +138,8 @@ class Lagcorr:
         self.core_in_reset = False
         self.axi_in_reset = False
         self.running = None
-        self.reset_registers()
         self.reset_core()
+        self.reset_registers()
 
     # register side reset
     def reset_registers(self):
@@ -172,6 +172,8 @@ class Lagcorr:
         self.state = "waiting"
         self.word_count = 0
         self.frame_error_armed = False
+
+        # nothing in the specification keeps the lanes across a core reset
         self.totals = [None] * WORDS
 
     def core_reset_assert(self):
@@ -192,7 +194,7 @@ class Lagcorr:
         return bool(self.run) and not self.stopped and not self.core_in_reset
 
     def run_enable_changed(self):
-        if not getattr(self, "queue", None) is None and not self.run_enabled():
+        if not self.run_enabled():
             self.queue = []
             self.filling = None
             self.state = "waiting"
@@ -531,15 +533,15 @@ def check_sequences():
     model.write(CTRL, 0)
     model.write(VIS_ADDR, 0)
     model.write(VIS_DATA, TOTAL_MAX - 1000)
-    model.write(VIS_ADDR, 2)
+    model.write(VIS_ADDR, 256)
     model.write(VIS_DATA, TOTAL_MIN + 1000)
     model.write(CTRL, RUN)
     model.push_words(halves)
     model.finish_all()
     expect("clamp at +2^31-1", model.totals[0], TOTAL_MAX)
+    expect("clamp at -2^31", model.totals[256], TOTAL_MIN)
     expect("sticky SAT", model.irq_status & SAT, SAT)
     halves_partials = block_partials(halves)
-    expect("halves word 2 is a same-half pair", halves_partials[2], 2304)
     model = Lagcorr()
     model.write(CTRL, RUN)
     model.push_words(halves)

@@ -1,0 +1,324 @@
+Verification of lagcorr
+=======================
+
+The self-checking testbench ``tb/lagcorr_tb.sv`` (top module ``lagcorr_tb``)
+drives every functional port of ``lagcorr`` and compares each emitted
+visibility word and each register answer with the reference model
+``model/lagcorr_model.py``. Both were written from the specification, the
+interface description (*Interface of lagcorr*) and the plan
+(*lagcorr: specification and plan*), and not from the RTL.
+
+Reference model
+---------------
+
+The model is plain Python with no clock. It decodes the 2-bit samples, forms
+the 2,048 block partials in word order, and keeps the totals, the integration
+count, the run enable, the two sample buffers, the write-side states and every
+register. A block that has started stays running until the case that drives
+the model says it has finished, so the model decides drops and discards at
+block granularity, in the order in which the bench makes the events happen.
+
+Its self-check compares the model with values worked by hand, which are kept
+in ``tests/cases/model_checks.txt``. They include a block with every receiver
+at +3 (2,304 at lag 0 and 2,295 at lag 1), a masked receiver, a receiver that
+alternates between -3 and +1, and saturating adds at both limits. A second
+file, ``tests/cases/model_checks_bad.txt``, holds the 2,298 that a cleared
+history read as +1 would give, and the self-check must reject it.
+
+How a run works
+---------------
+
+Each run reads three files below ``tests/cases``, which
+``tests/cases/generate.py`` writes from the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.ops.hex``
+     - The operations of the run, one 128-bit word each: register writes and
+       reads with the expected data and response, block pushes, waits,
+       resets and ``vis_ready`` patterns
+   * - ``NAME.vis.hex``
+     - Every frame that the run must see on the stream, in order
+   * - ``blocks.hex``
+     - The sample blocks that all runs push
+
+A pusher and a stream consumer run beside the operations. The pusher sends a
+block as a burst, with a fixed gap, or at the input rate of 6.0 MS/s (4,907
+cycles a block). The consumer holds ``vis_ready`` high, low, or in random runs
+from a seeded generator of its own.
+
+The model has no notion of time, so a run places every register change and
+every push where its outcome does not depend on the exact cycle. That is at
+least 900 cycles from a block boundary, or just after the first word of a
+frame, when the buffer of the block before is already free. A run waits on
+the stream (the first word of a frame, or word 1,000) or polls
+``STATUS.IDLE`` before it depends on a block being done.
+
+Inputs change a tenth of a ``clk`` period after the rising edge, and the
+monitors and the operations read the outputs at the falling edge of ``clk``
+before it. This avoids races between the bench and the design, because
+Verilator's timing mode may run a resumed bench process before or after the
+design's flops at the same edge.
+
+The bench checks these rules in every run:
+
+* Every transferred word equals the expected word, and ``vis_last`` is high
+  at word 2,047 of a frame and nowhere else.
+* ``vis_data`` and ``vis_last`` hold, and ``vis_valid`` stays high, while
+  ``vis_ready`` is low.
+* ``vis_valid`` is low while ``rst_n`` is low. A core reset in the middle of
+  a frame cuts it, and the next expected frame must then come whole.
+* Every register read returns the model's value and response. Unmapped
+  addresses answer SLVERR with data 0.
+* A register access is answered one ``aclk`` edge after the edge that
+  completes the request, and a window access at most four edges after it.
+* ``BVALID`` and ``RVALID`` hold with their response until ready, and never
+  rise without a request outstanding.
+* No address or data is taken on a channel while an earlier request on it is
+  unanswered.
+* Every AXI4-Lite ready and valid and ``irq`` are low while ``aresetn`` is
+  low.
+* All expected frames, and no more, have arrived at the end.
+* A watchdog ends the run with an error past its cycle budget.
+
+The master moves the address and data lines to other values after each
+handshake, so the slave must keep what it took.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The stalls run takes ``+seed=N`` to
+change its ``vis_ready`` pattern. Findings are those of the design review
+(*Design review*), by number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Findings
+     - Cycles
+     - Seconds
+   * - ``workload``
+     - ``INT_LEN`` 1 and ``vis_ready`` high. Blocks 0 and 1 fill both
+       buffers, and block k+1 is pushed as a 256-word burst when the first
+       word emitted during block k arrives. Eight random blocks, seven
+       frames, ``STATUS`` in the middle of a block, and a window readout at
+       the end. Prints ``FIGURE block_cycles`` and checks that consecutive
+       frames start exactly 4,608 cycles apart
+     - 2, 4
+     - 37,687
+     - 0.7
+   * - ``stalls``
+     - The workload pattern with a seeded random ``vis_ready``, first in runs
+       of up to 16 cycles and later in runs of up to 3, so that the global
+       enable freezes at many points of each pass's fill. A 3,000-cycle
+       stall during which a block is pushed. Receivers 0 and 16 are masked.
+       At the end a single 500-cycle stall, after which consecutive frames
+       must start 4,608 to 5,172 cycles apart, because the processing side
+       may hold only while the FIFO cannot take a read
+     - 2
+     - 69,269
+     - 0.9
+   * - ``stalls``, ``+seed=2``
+     - The same with another ``vis_ready`` pattern
+     - 2
+     - 69,265
+     - 0.9
+   * - ``integrations``
+     - Blocks back to back at ``INT_LEN`` 2, 3, 2, 0 (acts as 1) and 3, with
+       ``INT_LEN`` and ``RX_MASK`` written in the middle of the block before
+       each new integration. Constant blocks (all +3, all -1, all -3, two
+       halves of opposite sign), one receiver that alternates, a whole masked
+       row group, and random blocks. A window read of an open integration,
+       then two blocks at the input rate that complete it
+     - 1, 2, 3
+     - 61,459
+     - 0.8
+   * - ``errors``
+     - Overrun (a third burst with both buffers full is dropped), a missing
+       frame start after a dropped and after a stored block, a short block,
+       an extra frame start at word 128 (the block restarts in the same
+       buffer), pushes during a core reset, a stored block discarded by
+       ``RUN`` at 0, pushes while ``RUN`` is 0, and ``RUN`` set in the middle
+       of a block whose frame start came before it
+     - 2, 17
+     - 45,229
+     - 0.6
+   * - ``saturation``
+     - ``INT_LEN`` 3. After the first block, 384 totals over all four lanes
+       are preloaded through the window near +2^31-1 and -2^31, with byte
+       strobes on one word. The second block adds without clamping, the
+       third clamps and sets ``SAT`` and ``irq``. The frame emitted by the
+       next integration carries the clamped totals, and that first block,
+       which overwrites clamped totals, must not set ``SAT`` again
+     - 2
+     - 25,617
+     - 0.3
+   * - ``resets``
+     - ``rst_n`` alone at word 1,000 of a frame while a block arrives at the
+       input rate, after a ``RESTART``, and the next frames must be whole. A window
+       write, a window read, and a read one ``aclk`` cycle later, each cut
+       by ``rst_n``, and window accesses while ``rst_n`` is held (all SLVERR,
+       ``VIS_ADDR`` unchanged). A window read in the first ``aclk`` cycle after
+       ``rst_n`` rises. Frame starts at the first and second ``clk`` edge
+       after ``rst_n`` rises (ignored) and a block from the third (taken).
+       ``aresetn`` alone while a block runs and emits, after a ``RESTART``
+       that the block took, and the next block must continue that integration.
+       A write from the first ``aclk`` edge after ``aresetn`` rises, taken
+       at the third. A window read and a window write abandoned by
+       ``aresetn``, and a read taken at the third edge
+     - 2, 8, 10, 11
+     - 58,783
+     - 0.6
+   * - ``axi``
+     - Reset values, unmapped addresses, writes to a read-only register,
+       byte strobes, AW before W, W before AW, B and R held off for several
+       cycles, a write and a read at the same edge (also with B held off,
+       so that the read must wait for the write's answer), and a second read
+       or write presented while the first answer is held off. The window
+       while running
+       and while a block finishes after ``RUN`` is cleared (SLVERR). A
+       memory test of all 2,048 words, after which ``RUN`` emits nothing.
+       ``STOP_AT_END`` at the end of a two-block integration, with all 2,048
+       totals read through the window. ``RESTART`` against ``STOP_AT_END``.
+       A ``DROP`` clear while a drop happens in every cycle
+     - 2, 6, 7
+     - 139,603
+     - 1.2
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs it once for each
+entry of the plusargs list in the design description:
+
+.. code-block:: text
+
+   +test=workload
+   +test=stalls
+   +test=stalls +seed=2
+   +test=integrations
+   +test=errors
+   +test=saturation
+   +test=resets
+   +test=axi
+
+It adds ``+period_ns=8.696`` last, and ``aclk`` runs at twice that period
+with its rising edges on rising edges of ``clk``. The bench needs the
+timescale ``1ns/1ps`` and the data folder ``tests/cases``, and it reads its
+files by paths relative to the project's root. Run the sign-off from there:
+
+.. code-block:: text
+
+   signoff run signoff/lagcorr.toml --only lock,design,bench
+
+These make targets serve the model and the cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make model``
+     - Runs the model's self-check, then checks that the wrong value in
+       ``tests/cases/model_checks_bad.txt`` is rejected
+   * - ``make cases``
+     - Writes the cases into ``tests/cases`` from the model
+   * - ``make cases-check``
+     - Writes the cases into ``build/verif/cases`` and compares them with the
+       committed ones
+   * - ``make sim TEST=NAME``
+     - Builds the bench under Verilator in ``build/verif/sim`` with the kit's
+       SRAM models and ``sg13g2_slgcp_1``, and runs one run, for debugging
+   * - ``make sim-bad``
+     - Runs the workload against a copy of the cases with one wrong word, and
+       checks that the bench fails
+
+The bench also runs under Icarus Verilog (``iverilog -g2012 -DFUNCTIONAL``),
+at about a fortieth of Verilator's speed.
+
+Results
+-------
+
+All eight runs pass on the RTL. Together they take 5.6 s of simulation under
+the sign-off command, against a budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``bench_block_cycles``
+     - 4,608
+     - 4,700
+   * - Line coverage
+     - 99.6%
+     - 90%
+   * - Branch coverage
+     - 98.9%
+     - 90%
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 14 of 20
+
+Two of the surviving mutants act only through ``scan_en`` and ``test_mode``,
+which stay at 0 in every run. The third removes the reset of the pass count,
+and no run tells it apart. A second draw of mutants (``--seed 2``) catches 29
+of 30 and 17 of 20. Its survivors touch the booking of emission reads and the
+replay pass under a frozen enable, the read enable of a sample buffer, and the
+window's check of ``CORE_READY``, which only a window access in the first
+``aclk`` cycle after ``rst_n`` rises could show (see below).
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves an outcome open, the bench takes this reading:
+
+* "Answer at the next ``aclk`` edge" means that ``BVALID`` or ``RVALID``
+  rises at the first edge after the edge that completes the request, so the
+  master samples it at the second.
+* ``STATUS.COMPLETE`` is compared only when no block is running. When blocks
+  run back to back, an integration ends a few cycles after the next block has
+  started, so ``COMPLETE`` in the middle of a block is not compared. After the
+  last block it must read 0 if that block emitted the integration.
+* A window read in the first ``aclk`` cycle after ``rst_n`` rises may answer
+  OKAY or SLVERR, because the answer depends on the cycle in which
+  ``CORE_READY`` rises. An SLVERR must carry data 0.
+* Whether a window write that ``aresetn`` abandons reaches the lane is open,
+  so ``STATUS.COMPLETE`` is not compared after it.
+* Pushes without a frame start right after a core reset set no ``FRAME``,
+  because no block has been stored or dropped since the reset.
+
+What is not covered
+-------------------
+
+* The frame error and drop counts are not driven to their limit of 0xFFFF,
+  and the block and integration counts do not wrap.
+* A ``DROP`` clear is made while a drop happens in every cycle, so the event
+  wins in whatever cycle the clear lands. No run aims a clear and one event
+  at exactly the same ``clk`` cycle.
+* A ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops, and a
+  ``RESTART`` in the cycle in which a block starts, are not aimed at one
+  cycle.
+* ``SAT`` from a sum that lands exactly on a limit cannot be told apart,
+  because other words of the same block clamp.
+* An AW and an AR at the same edge without W is not driven.
+* Finding 9 (an asynchronous reset of one domain reaching the other) shows in
+  no zero-delay simulation. The specification states the rule, and the RTL is
+  read against it.
+* No freeze stops the count while partials are selected for the unload
+  (counts 261 to 287, and 0 to 4 of the next pass). The enable drops only
+  before an emission read, and these are made at counts 6 to 260, so no run
+  can place a freeze there. Freezes early in a fill still hold the last
+  partials in the lanes' later stages.
+* ``scan_en`` and ``test_mode`` stay at 0. The scan shift simulation covers
+  the chains.
+* Every run uses zero-delay models. Timing is left to sign-off.

@@ -1,0 +1,68 @@
+# Scan, reset and clock checks
+
+CHECK_THREADS ?= 4
+FLOW_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/lagcorr/base
+CHECK_BUILD = $(CURDIR)/build/checks
+INSERTION_RUN = PROJECT_HOME=$(CURDIR) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  scripts/insertion_delay.tcl
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
+  insertion-delay-fails script-checks
+
+# Flush every scan chain of the final netlist
+scan-shift:
+	bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt \
+	  $(CHECK_BUILD)/scan_shift
+
+# The same with one flop bypassed in chain 3, which must fail
+scan-shift-fails:
+	mkdir -p $(CHECK_BUILD)/scan_shift_fails
+	python3 tests/cases/scan_chain_bypass.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt \
+	  $(CHECK_BUILD)/scan_shift_fails/bypassed.v
+	if bash scripts/scan_shift_sim.sh $(CHECK_BUILD)/scan_shift_fails/bypassed.v \
+	    $(FLOW_RESULTS)/scan_chains.txt $(CHECK_BUILD)/scan_shift_fails; then \
+	  echo "scan-shift-fails: the bypassed chain passed"; exit 1; fi
+	grep -q '^scan_shift: chain 3 FAIL' $(CHECK_BUILD)/scan_shift_fails/scan_shift.log
+	@echo "scan-shift-fails: failed as expected on chain 3"
+
+# Reset from an unknown state, RTL and synthesized netlist
+four-state:
+	bash scripts/four_state_sim.sh rtl $(CHECK_BUILD)/four_state_rtl
+	bash scripts/four_state_sim.sh $(FLOW_RESULTS)/1_2_yosys.v $(CHECK_BUILD)/four_state
+
+# The netlist with s_axi_bvalid's flop never reset, which must fail
+four-state-fails:
+	mkdir -p $(CHECK_BUILD)/four_state_fails
+	python3 tests/cases/four_state_stuck_flop.py $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(CHECK_BUILD)/four_state_fails/stuck.v
+	if bash scripts/four_state_sim.sh $(CHECK_BUILD)/four_state_fails/stuck.v \
+	    $(CHECK_BUILD)/four_state_fails; then \
+	  echo "four-state-fails: the stuck flop passed"; exit 1; fi
+	grep -q '^four_state: s_axi_bvalid is x' $(CHECK_BUILD)/four_state_fails/four_state.log
+	@echo "four-state-fails: failed as expected on s_axi_bvalid"
+
+# Insertion delay at both corners, one session each; the slow corner holds the limit
+insertion-delay:
+	mkdir -p $(CHECK_BUILD)/insertion_delay
+	status=0; \
+	INSERTION_DB=$(FLOW_RESULTS)/6_final.odb INSERTION_CORNER=slow \
+	  INSERTION_REPORT=$(CHECK_BUILD)/insertion_delay/slow.rpt $(INSERTION_RUN) || status=1; \
+	INSERTION_DB=$(FLOW_RESULTS)/6_final.odb INSERTION_CORNER=fast \
+	  INSERTION_REPORT=$(CHECK_BUILD)/insertion_delay/fast.rpt $(INSERTION_RUN) || status=1; \
+	cat $(CHECK_BUILD)/insertion_delay/slow.rpt $(CHECK_BUILD)/insertion_delay/fast.rpt \
+	  > $(CHECK_BUILD)/insertion_delay/lagcorr_insertion_delay.rpt || status=1; \
+	exit $$status
+
+# The slow corner against a limit of 0.5 ns, which must fail
+insertion-delay-fails:
+	mkdir -p $(CHECK_BUILD)/insertion_delay_fails
+	if INSERTION_DB=$(FLOW_RESULTS)/6_final.odb INSERTION_CORNER=slow INSERTION_LIMIT=0.5 \
+	    INSERTION_REPORT=$(CHECK_BUILD)/insertion_delay_fails/slow.rpt $(INSERTION_RUN) \
+	    > $(CHECK_BUILD)/insertion_delay_fails/run.log 2>&1; then \
+	  echo "insertion-delay-fails: a limit of 0.5 ns passed"; exit 1; fi
+	grep 'exceeds the limit of 0.500 ns' $(CHECK_BUILD)/insertion_delay_fails/run.log
+	@echo "insertion-delay-fails: failed as expected"
+
+# Every check above, with its failing case
+script-checks: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
+  insertion-delay-fails

@@ -201,7 +201,8 @@ waiting for a frame start, filling a buffer, or dropping a block.
 
 While the run enable is off (``CTRL.RUN`` at 0, or the block stopped at the
 end of an integration), every stored block that has not started is
-discarded, pushes are ignored, and the write side waits for a frame start.
+discarded, every push is ignored, frame starts included, and the write side
+then waits for a frame start.
 Nothing in this case sets a flag or a count, and the pushes that follow
 before the next frame start are ignored without a frame error. A new
 integration therefore uses only blocks whose frame start came after
@@ -217,7 +218,10 @@ Processing
 ----------
 
 A stored block starts when the run enable is on and the previous block has
-issued its last buffer read. A block takes 4,608 cycles (16 passes of 288)
+reached the last cycle of its last pass, 32 cycles after its last buffer read.
+An earlier start would bring word 0 to the accumulators before the unload has
+taken the last partials. A frame start at the edge where a buffer is freed
+still finds no free buffer. A block takes 4,608 cycles (16 passes of 288)
 from its start to the start of the next one when the next is waiting. The
 first block of an integration, counted from a core reset, a ``RESTART`` or
 the end of the previous integration, overwrites the totals. Every later block
@@ -236,7 +240,9 @@ reads 0 from the second ``aclk`` edge after that.
 
 ``RESTART`` makes the next block that starts the first of a new integration.
 The integration in progress is abandoned without ``DONE``, emission or a stop.
-A ``RESTART`` written while a block is running affects only later blocks.
+A ``RESTART`` written while a block is running affects only later blocks, so
+when that block is the last of its integration, the integration still ends
+with ``DONE`` and, with ``STOP_AT_END``, a stop.
 
 Emission
 --------
@@ -344,15 +350,17 @@ in the table answers SLVERR, with read data 0, and changes nothing.
 ``STATUS`` fields:
 
 * ``IDLE``: no block is running and every total of the last block is
-  written.
-* ``BUSY``: a block is running.
+  written. The inverse of ``BUSY``; 1 after a core reset.
+* ``BUSY``: from the edge that starts a block to the edge that writes its last
+  total.
 * ``COMPLETE``: the lanes hold a completed integration that has not been
   emitted or overwritten.
 * ``STOPPED``: processing stopped at the end of an integration because of
   ``STOP_AT_END``. Cleared by a ``CTRL`` write with ``RUN`` at 1.
 * ``CORE_READY``: the core is out of reset.
 * ``EMITTING``: a frame has started and its last word has not been
-  transferred.
+  transferred. It stays 1 when a new frame starts before the previous one's
+  last word has left.
 
 ``BLOCK_COUNT`` counts a block when it starts. The counts, ``STATUS`` and
 ``IRQ_STATUS`` are registers of the core, reset by ``rst_n`` alone.
@@ -396,7 +404,8 @@ and reads answer at the next ``aclk`` edge, window accesses within four
 ``aclk`` edges.
 
 Commands from the register side reach the core as one ``aclk`` cycle pulse,
-which the core takes at exactly one ``clk`` edge. Writing ``IRQ_STATUS``
+which the core takes at exactly one ``clk`` edge. A pulse that is high when
+the core leaves reset is ignored. Writing ``IRQ_STATUS``
 clears the bits written with 1 at that edge. An event in the same ``clk``
 cycle sets its bit again, so an event is never lost to a clear.
 
@@ -463,7 +472,9 @@ Requests that meet
      - Stored as usual; the write side never freezes
    * - ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops at
      the end of an integration
-     - The write wins: ``RUN`` stays 1, ``STOPPED`` is cleared and processing
-       goes on with the next stored block
+     - The write wins: ``RUN`` stays 1 and ``STOPPED`` is cleared. If the core
+       takes the write at the same ``clk`` edge as the stop, ``STOPPED`` is
+       never set and stored blocks are kept. If it takes it later, the run
+       enable was off in between, so blocks stored until then are discarded
    * - Frame start with both buffers full
      - The block is dropped whole

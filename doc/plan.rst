@@ -149,20 +149,34 @@ holds the end of one block and the start of the next.
 
 Blocks follow each other without a gap: when a stored block is waiting and
 the run enable is on at count 287 of pass 15, its pass 0 starts at the next
-count 0.
+count 0. Otherwise it starts at the first enabled cycle after that point. A
+first block of an integration that starts while the previous, last block is
+still unloading emits that integration.
 
 Global enable
 -------------
 
 The global enable is one register in the scheduler. It is computed from
-registered status only, the FIFO level and the read requests in flight, and
-drops when the FIFO could not take an emission read that the next cycle
-would make. When it is low, every replay address, macro read enable,
-broadcast and history register, accumulator, unload stage and emission read
-holds in the same cycle, so a freeze may fall on any cycle of a pass. The
+registered status only, the FIFO words plus the reads in flight, and drops in
+an emitting block when the FIFO could not take an emission read that the next
+cycle would make. It never drops with ``vis_ready`` held high. When it is low,
+every replay address, macro read enable, hold, broadcast and history
+register, accumulator, unload select and port A read, and emission read holds
+in the same cycle, so a freeze may fall on any cycle of a pass. A read that
+has been issued completes whatever the enable does: the lane's pin register,
+saturating add and port B write, and the emission path into the FIFO, run
+free.
+
+The kit's memories hold their read data between reads only by a timing
+diagram, so the design does not rely on it. Each 1P macro's pin register
+loads only at the edge after a read, through a clock gate of its own, and a
+64-bit hold register in ``operand_select`` keeps a word that a read pushes out
+of the pin register when a freeze starts right after that read. The fill
+latency is then exactly five enabled edges under any freeze pattern. The 2P
+pin registers load at every edge. The
 write side of the sample buffer never freezes. The accumulators take the
 enable through ``clock_gate`` cells (``sg13g2_slgcp_1``, one per cell pair,
-test enable from ``scan_en``), and the other loads take it as a data enable,
+64 in all, test enable from ``scan_en``), and the other loads take it as a data enable,
 about 2,500 flops in all. The path has no pipeline stage, because a stage
 would let one register run a cycle ahead of the others.
 

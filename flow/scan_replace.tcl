@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Scan twin of each flop that synthesis maps to
+# Map each flop that synthesis uses to its scan twin
 set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -11,11 +11,12 @@ set scan_twin {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# The reset synchronizers stay plain flops. test_mode bypasses their output,
-# so scanning them observes nothing, and a plain first stage feeds only the
-# second stage, as the crossing rules require.
+# Keep the reset synchronizers plain. test_mode bypasses their output, so a
+# scan flop there would add nothing to capture, and a plain first stage
+# feeds only the second stage, as the crossing check requires.
 set keep_plain {u_rst_sync_*}
 
+# Find the scan enable
 set scan_enable_port [$block findBTerm scan_en]
 if {$scan_enable_port eq "NULL"} {
   error "scan_replace: the design has no scan_en port"
@@ -80,6 +81,7 @@ foreach inst $flops {
   dict incr swapped "$master_name -> $twin_name"
 }
 
+# Report the swaps
 dict for {swap count} $swapped {
   puts "scan_replace: $count x $swap"
 }

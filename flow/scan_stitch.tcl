@@ -70,6 +70,9 @@ foreach inst $scan_flops {
   }
 }
 
+# Split the domains. Every flop here takes the rising edge, and the gated
+# array flops hang on clk behind clock gates that scan_en opens, so each
+# domain shifts as one and no chain needs a lockup latch.
 set core_flops [dict get $domain clk]
 set bus_flops {}
 if {[dict exists $domain aclk]} {
@@ -80,11 +83,8 @@ dict for {root count} $gated_count {
   puts "scan_stitch: $count of the $root flops are behind clock gates, which scan_en holds open"
 }
 
-# Order a group of flops as a U: north through the west half in bands,
-# then south through the east half, so that the chain starts and ends near
-# the scan pins on the south edge. Each band is walked in alternate
-# directions.
-set band_height [expr {40.0 * $dbu}]
+# Cut the clk flops into seven strips of equal count from west to east,
+# one a chain, and give the aclk flops chain 7
 set chains {}
 set chain_clock {}
 set groups {}
@@ -103,6 +103,11 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend groups $bus_flops
 lappend chain_clock aclk
 
+# Order each group as a U: north through its west half in 40 um bands,
+# then south through its east half, so that the chain starts and ends near
+# the scan pins on the south edge. Alternate bands run in opposite
+# directions.
+set band_height [expr {40.0 * $dbu}]
 foreach group $groups {
   set by_x [lsort -integer -index 1 [lmap inst $group {
     list $inst {*}[$inst getLocation]

@@ -59,7 +59,8 @@ module acc_lane #(
     end
   end
 
-  // Read data at the macro pins, taken at every edge because each read is used only in the cycle after it. The stages after the read ignore the enable for the same reason.
+  // Take read data at every edge, because each read is used only in the cycle after it.
+  // The stages after the read ignore the enable for the same reason.
   reg pin_valid;
   reg [12:0] pin_partial;
   reg [8:0] pin_addr;

@@ -236,8 +236,8 @@ module sample_buffer #(
     end
   end
 
-  // Capture read data at the edge after each read, because the macro output between reads is not documented.
-  // Clock gates load the pin registers, so nothing but a register follows the macro pins.
+  // Capture read data only at the edge after a read, because the macro output between reads is not documented.
+  // Clock gates select that edge, so nothing but a register follows the macro pins.
   reg load_buffer;
   wire pin_clk0;
   wire pin_clk1;

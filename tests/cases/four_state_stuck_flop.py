@@ -1,14 +1,11 @@
 #!/usr/bin/env python3
-"""Control flop that is never reset.
-
-Feeds the flop behind s_axi_bvalid from its own Q, so that it keeps the
-unknown state it starts with. The four-state simulation must fail on the
-result.
-"""
+"""Control flop that is never reset."""
 
 import re
 import sys
 
+# The flop behind s_axi_bvalid is fed from its own Q, so it keeps the unknown
+# state it starts with and the four-state simulation must fail on it.
 FLOP = "u_axi_regs.bvalid$"
 
 

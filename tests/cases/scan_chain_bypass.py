@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Scan chain with one flop bypassed.
-
-Rewires the scan input of the flop at position 11 of chain 3 to the source
-of the flop at position 10, so that chain 3 shifts one cycle early. The scan
-shift simulation must fail on the result.
-"""
+"""Scan chain with one flop bypassed."""
 
 import re
 import sys
 
+# The flop after position 10 of chain 3 takes its scan input from the source
+# of position 10, so chain 3 comes out one cycle early and the scan shift
+# simulation must fail on it.
 CHAIN = 3
 POSITION = 10
 

@@ -58,7 +58,8 @@
       "+test=errors",
       "+test=saturation",
       "+test=resets",
-      "+test=axi"
+      "+test=axi",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

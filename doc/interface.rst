@@ -368,16 +368,19 @@ in the table answers SLVERR, with read data 0, and changes nothing.
 The window
 ----------
 
-``VIS_DATA`` reads or writes lane word ``VIS_ADDR`` when ``CTRL.RUN`` is 0,
-``STATUS.IDLE`` is 1 and ``STATUS.CORE_READY`` is 1 at the ``aclk`` edge that
-takes the request. Otherwise the access answers SLVERR, reads 0 and changes
-nothing. An access that is taken answers at the fourth ``aclk`` edge after the
-request. It answers SLVERR with data 0 if ``CORE_READY`` is 0 at any ``aclk``
-edge from the one that takes it to the one that answers, and a write may then
-have reached the lane or not. A window write applies
-``WSTRB`` to the bytes of the word and clears ``STATUS.COMPLETE``, so a
-memory test is never emitted. A window read does not change
-``STATUS.COMPLETE``.
+Let edge ``h`` be the ``aclk`` edge at which the handshake that completes a
+``VIS_DATA`` request happens. At edge ``h + 1`` the register side takes the
+request: it checks that ``CTRL.RUN`` is 0 and ``STATUS.IDLE`` and
+``STATUS.CORE_READY`` are 1, and passes the request to the core. Otherwise
+the access answers SLVERR at once, reads 0 and changes nothing. A request that
+is taken answers at edge ``h + 4``. It answers SLVERR with data 0 if
+``CORE_READY`` is 0 at any of the edges ``h + 1`` to ``h + 4``, and a write
+may then have reached the lane or not. ``VIS_ADDR`` is unchanged after a
+SLVERR.
+
+A window write applies ``WSTRB`` to the bytes of the word and clears
+``STATUS.COMPLETE``, so a memory test is never emitted. A window read does not
+change ``STATUS.COMPLETE``.
 
 Writing totals through the window in the middle of an integration and then
 setting ``RUN`` continues the integration from the written totals.
@@ -391,8 +394,8 @@ address and data may come in either order or together. ``ARREADY`` is high
 while the slave is idle and holds neither half of a write. When a complete
 write and a read address are both present at one ``aclk`` edge, the write is
 served first, then the read. A read and a write of one register therefore
-return the value after the write. A read address that arrives while only one
-half of a write has been taken is served first, and the write waits for its
+return the value after the write. A read address that arrives at the same
+edge as only one half of a write is served first, and the write waits for its
 other half. ``BVALID`` and ``RVALID`` hold until ``BREADY`` or ``RREADY``.
 
 A write to a read-only register (``ID``, ``STATUS``, the counts) answers OKAY
@@ -414,7 +417,8 @@ Resets
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer of its own clock. In ``test_mode`` the synchronizers
-are bypassed.
+are bypassed, so each domain is in reset exactly while its pin is low, and the
+first edge of its clock after the pin rises takes a push or a handshake.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +475,7 @@ Requests that meet
    * - Push during a freeze
      - Stored as usual; the write side never freezes
    * - ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops at
-     the end of an integration
+       the end of an integration
      - The write wins: ``RUN`` stays 1 and ``STOPPED`` is cleared. If the core
        takes the write at the same ``clk`` edge as the stop, ``STOPPED`` is
        never set and stored blocks are kept. If it takes it later, the run

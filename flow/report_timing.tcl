@@ -105,17 +105,6 @@ if {[string match {[4-6]_*} $stage]} {
   foreach corner {slow fast} {
     report_clock_latency -clocks {clk aclk} -scenes $corner -include_internal_latency -digits 3
   }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    foreach term [$inst getITerms] {
-      if {![string match {[AB]_CLK} [[$term getMTerm] getName]]} continue
-      set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
-      foreach corner {slow fast} {
-        set arrival [get_property [lindex [find_timing_paths -to $pin -corner $corner -path_delay min_max] 0] arrival]
-        puts [format "report_timing: insertion delay to %s at %s %.3f ns" [get_full_name $pin] $corner $arrival]
-      }
-    }
-  }
 }
 
 # Hold at the fast corner

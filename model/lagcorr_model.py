@@ -318,7 +318,7 @@ class Lagcorr:
 
     def status(self):
         if self.core_in_reset:
-            return 0
+            return IDLE
         value = CORE_READY
         if self.running is None:
             value |= IDLE

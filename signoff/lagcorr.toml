@@ -1,6 +1,6 @@
 # lagcorr sign-off configuration
 
-include = "signoff/lagcorr.limits.toml"
+include = ["signoff/lagcorr.limits.toml", "signoff/lagcorr.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -7,7 +7,7 @@ module lagcorr_tb;
   localparam int BLOCK_WORDS = 256;
   localparam int BLOCKS_MAX = 96;
   localparam int FRAME_WORDS = 2048;
-  localparam int FRAMES_MAX = 12;
+  localparam int FRAMES_MAX = 16;
   localparam int JOBS = 256;
   localparam int INPUT_BLOCK_CYCLES = 4907;
   localparam int ERRORS_MAX = 10;
@@ -27,6 +27,8 @@ module lagcorr_tb;
   localparam logic [7:0] OP_WRITE_READ = 8'h23;
   localparam logic [7:0] OP_READ_PAIR = 8'h24;
   localparam logic [7:0] OP_WRITE_PAIR = 8'h25;
+  localparam logic [7:0] OP_ADDR_PAIR = 8'h26;
+  localparam logic [7:0] OP_WATCH = 8'h27;
   localparam logic [7:0] OP_READY = 8'h30;
   localparam logic [7:0] OP_WAIT_WORD = 8'h31;
   localparam logic [7:0] OP_FRAMES = 8'h32;
@@ -37,6 +39,7 @@ module lagcorr_tb;
   localparam logic [7:0] OP_AXI_RESET = 8'h42;
   localparam logic [7:0] OP_AXI_RELEASE = 8'h43;
   localparam logic [7:0] OP_IRQ = 8'h44;
+  localparam logic [7:0] OP_TEST_MODE = 8'h45;
 
   localparam logic [7:0] VIS_DATA = 8'h2C;
   localparam logic [1:0] OKAY = 2'b00;
@@ -282,7 +285,7 @@ module lagcorr_tb;
         smp_valid = 1'b1;
         smp_frame = push_flags[1] || (push_flags[0] && push_number == 0);
         smp_data = blocks[push_block * BLOCK_WORDS + push_index];
-        push_index = push_index + 1;
+        push_index = (push_index + 1) % BLOCK_WORDS;
         push_number = push_number + 1;
         push_left = push_left - 1;
         if (push_gap == -1)
@@ -331,6 +334,8 @@ module lagcorr_tb;
         end
         ready_run = ready_run - 1;
         vis_ready = ready_level;
+      end else if (ready_mode == 3) begin
+        vis_ready = (cycle % 2) == ready_percent;
       end else begin
         vis_ready = (ready_mode == 0);
       end
@@ -426,6 +431,8 @@ module lagcorr_tb;
   logic [1:0] prior_rresp = 2'b00;
   logic [31:0] prior_rdata = 32'd0;
   logic prior_areset = 1'b1;
+  bit irq_watch = 1'b0;
+  logic irq_level = 1'b0;
 
   always @(posedge aclk) begin
     if (checking && port_aresetn !== 1'b1) begin
@@ -441,6 +448,10 @@ module lagcorr_tb;
       ar_count = 0;
       r_count = 0;
     end else if (checking) begin
+      if (irq_watch && port_irq !== irq_level) begin
+        fail($sformatf("irq is %b while it must hold at %b", port_irq, irq_level));
+        irq_watch = 1'b0;
+      end
       if (prior_bvalid === 1'b1 && prior_bready !== 1'b1 && !prior_areset
           && (port_bvalid !== 1'b1 || port_bresp !== prior_bresp))
         fail("BVALID or BRESP changed before BREADY");
@@ -607,8 +618,11 @@ module lagcorr_tb;
   endtask
 
   // a response sampled at edge n was answered at edge n - 1
-  task automatic check_latency(input string kind, input logic [7:0] address, input int latency);
-    if (address == VIS_DATA) begin
+  task automatic check_latency(input string kind, input logic [7:0] address, input bit taken, input int latency);
+    if (address == VIS_DATA && taken) begin
+      if (latency != 5)
+        fail($sformatf("window %s answered %0d aclk edges after the request, expected 4", kind, latency - 1));
+    end else if (address == VIS_DATA) begin
       if (latency < 2 || latency > 5)
         fail($sformatf("window %s answered %0d aclk edges after the request, at most 4 allowed", kind,
                        latency - 1));
@@ -624,7 +638,7 @@ module lagcorr_tb;
     int latency;
     axi_write(address, data, strobe, flags[4] ? delay : 0, flags[3] ? delay : 0, flags[5] ? b_hold : 0,
               response, latency);
-    check_latency("write", address, latency);
+    check_latency("write", address, flags[6], latency);
     if (!flags[2] && response !== flags[1:0])
       fail($sformatf("write 0x%08x to 0x%02x answered %b, expected %b", data, address, response, flags[1:0]));
   endtask
@@ -635,7 +649,7 @@ module lagcorr_tb;
     logic [1:0] response;
     int latency;
     axi_read(address, flags[5] ? r_hold : 0, data, response, latency);
-    check_latency("read", address, latency);
+    check_latency("read", address, flags[6], latency);
     if (!flags[2] && response !== flags[1:0])
       fail($sformatf("read of 0x%02x answered %b, expected %b", address, response, flags[1:0]));
     if ((data & mask) !== value)
@@ -838,6 +852,95 @@ module lagcorr_tb;
     s_axi_bready = 1'b0;
   endtask
 
+  // a write address and a read address at one edge, write data later
+  task automatic do_addr_pair(input logic [7:0] write_address, input logic [31:0] data,
+                              input logic [7:0] read_address, input logic [31:0] value, input int w_delay);
+    int edges;
+    int w_edge;
+    bit ar_done;
+    bit w_done;
+    edges = 0;
+    w_edge = -1;
+    ar_done = 1'b0;
+    w_done = 1'b0;
+    aclk_step();
+    s_axi_awaddr = write_address;
+    s_axi_araddr = read_address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    aclk_step();
+    if (port_awready !== 1'b1 || port_arready !== 1'b1)
+      fail($sformatf("AWREADY %b and ARREADY %b at an edge with both addresses and an idle slave",
+                     port_awready, port_arready));
+    s_axi_awvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = ~write_address;
+    s_axi_araddr = ~read_address;
+
+    // the read is answered at the next edge, the write waits for its data
+    forever begin
+      aclk_step();
+      edges++;
+      if (port_bvalid === 1'b1 && !w_done)
+        fail("BVALID before the write data were given");
+      if (port_rvalid === 1'b1 && !ar_done) begin
+        ar_done = 1'b1;
+        if (edges != 2)
+          fail($sformatf("read beside a write address answered %0d aclk edges after the request, expected 1",
+                         edges - 1));
+        if (port_rresp !== OKAY || port_rdata !== value)
+          fail($sformatf("read of 0x%02x beside a write address gave 0x%08x (%b), expected 0x%08x",
+                         read_address, port_rdata, port_rresp, value));
+      end
+      if (s_axi_wvalid && port_wready === 1'b1) begin
+        w_done = 1'b1;
+        w_edge = edges;
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+      end else if (port_bvalid === 1'b1) begin
+        if (edges != w_edge + 2)
+          fail($sformatf("write answered %0d aclk edges after its data, expected 1", edges - w_edge - 1));
+        if (port_bresp !== OKAY)
+          fail($sformatf("write of 0x%02x after a read answered %b", write_address, port_bresp));
+        break;
+      end
+      s_axi_wvalid = !w_done && ar_done && edges >= w_delay;
+      if (edges > 64) begin
+        fail("a write address and a read address at one edge did not complete in 64 aclk cycles");
+        break;
+      end
+    end
+    master_idle();
+  endtask
+
+  // a register read again and again for a number of clk cycles
+  task automatic do_watch(input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask,
+                          input int cycles);
+    logic [31:0] data;
+    logic [1:0] response;
+    int latency;
+    int start;
+    int reads;
+    start = cycle;
+    reads = 0;
+    while (cycle - start < cycles) begin
+      axi_read(address, 0, data, response, latency);
+      reads++;
+      if (response !== OKAY || (data & mask) !== value) begin
+        fail($sformatf("read %0d of 0x%02x in a watch gave 0x%08x (%b), expected 0x%08x under mask 0x%08x",
+                       reads, address, data, response, value, mask));
+        break;
+      end
+    end
+    $display("[%0d] %s: 0x%02x held 0x%08x under mask 0x%08x for %0d reads", cycle, test_name, address,
+             value, mask, reads);
+  endtask
+
   task automatic master_idle();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -888,15 +991,18 @@ module lagcorr_tb;
         break;
       end
     end
+
+    // count aclk edges from the one that took the request
+    edges = 0;
     repeat (delay) begin
       aclk_step();
+      edges++;
       if (port_bvalid === 1'b1 || port_rvalid === 1'b1)
         fail("the window access was answered before the reset could cut it");
     end
     #(period_ns * 0.2);
     if (core) begin
       rst_n = 1'b0;
-      edges = 0;
       forever begin
         aclk_step();
         edges++;
@@ -916,6 +1022,14 @@ module lagcorr_tb;
           break;
         end
       end
+
+      // a reset before the window takes the access refuses it, and a later one cuts it at the fourth edge
+      if (edges <= 64 && delay > 0 && edges != 5)
+        fail($sformatf("window %s cut by rst_n %0d aclk edges after the request answered %0d edges after it, %s",
+                       write ? "write" : "read", delay, edges - 1, "expected 4"));
+      if (edges > 5)
+        fail($sformatf("window %s refused by rst_n answered %0d aclk edges after the request, at most 4 allowed",
+                       write ? "write" : "read", edges - 1));
       master_idle();
     end else begin
       aresetn = 1'b0;
@@ -926,7 +1040,18 @@ module lagcorr_tb;
   // transfers around the release of a reset
   task automatic core_release(input logic [7:0] flags, input int block);
     int edges;
-    if (flags[1]) begin
+    if (flags[1] && test_mode) begin
+      // without the synchronizers the core leaves reset with rst_n, so the first edge after it takes a push
+      while (pusher_busy())
+        clk_step();
+      clk_step();
+      enqueue(block, 0, 1, 1, 0, cycle + 2);
+      enqueue(block, 0, BLOCK_WORDS, 1, 0, 0);
+      clk_step();
+      clk_step();
+      #(period_ns * 0.2);
+      rst_n = 1'b1;
+    end else if (flags[1]) begin
       while (pusher_busy())
         clk_step();
       clk_step();
@@ -951,23 +1076,25 @@ module lagcorr_tb;
           break;
       end
       s_axi_arvalid = 1'b0;
+      if (edges != 1)
+        fail($sformatf("window read after rst_n rises was taken at aclk edge %0d, expected 1", edges));
+
+      // the window takes the read at the fourth clk edge after the release, one edge after the core leaves reset
+      edges = 0;
       forever begin
         aclk_step();
         edges++;
-        if (port_rvalid === 1'b1 || edges > 128)
+        if (port_rvalid === 1'b1 || edges > 64)
           break;
       end
-      // the answer depends on when CORE_READY rises, so either is taken if it is whole
       if (edges > 64)
         fail("window read after rst_n rises got no answer");
-      else if (port_rresp === SLVERR && port_rdata !== 32'd0)
-        fail($sformatf("window read after rst_n answered SLVERR with data 0x%08x", port_rdata));
-      else if (port_rresp !== SLVERR && port_rresp !== OKAY)
-        fail($sformatf("window read after rst_n answered %b", port_rresp));
-      else if (port_rresp === OKAY)
-        $display("[%0d] %s: window read in the first aclk cycle after rst_n answered OKAY", cycle, test_name);
-      else
-        $display("[%0d] %s: window read in the first aclk cycle after rst_n answered SLVERR", cycle, test_name);
+      else if (port_rresp !== OKAY)
+        fail($sformatf("window read in the first aclk cycle after rst_n rises answered %b, expected OKAY",
+                       port_rresp));
+      else if (edges != 5)
+        fail($sformatf("window read after rst_n rises answered %0d aclk edges after the request, expected 4",
+                       edges - 1));
       s_axi_rready = 1'b0;
     end else begin
       clk_step();
@@ -979,9 +1106,13 @@ module lagcorr_tb;
   task automatic axi_release(input logic [7:0] flags, input logic [7:0] address, input logic [31:0] data,
                              input logic [31:0] value);
     int edges;
+    int accept;
     bit done_a;
     bit done_w;
     edges = 0;
+
+    // the third aclk edge after the release, or the first one when test_mode bypasses the synchronizer
+    accept = test_mode ? 1 : 3;
     done_a = 1'b0;
     done_w = !flags[1];
     aclk_step();
@@ -1005,10 +1136,10 @@ module lagcorr_tb;
       aclk_step();
       edges++;
       if (flags[1]) begin
-        if (edges < 3 && (port_awready !== 1'b0 || port_wready !== 1'b0))
+        if (edges < accept && (port_awready !== 1'b0 || port_wready !== 1'b0))
           fail($sformatf("AWREADY or WREADY high at aclk edge %0d after aresetn rises", edges));
-        if (edges == 3 && (port_awready !== 1'b1 || port_wready !== 1'b1))
-          fail("the write was not taken at the third aclk edge after aresetn rises");
+        if (edges == accept && (port_awready !== 1'b1 || port_wready !== 1'b1))
+          fail($sformatf("the write was not taken at aclk edge %0d after aresetn rises", accept));
         if (port_awready === 1'b1)
           done_a = 1'b1;
         if (port_wready === 1'b1)
@@ -1016,10 +1147,10 @@ module lagcorr_tb;
         s_axi_awvalid = !done_a;
         s_axi_wvalid = !done_w;
       end else begin
-        if (edges < 3 && port_arready !== 1'b0)
+        if (edges < accept && port_arready !== 1'b0)
           fail($sformatf("ARREADY high at aclk edge %0d after aresetn rises", edges));
-        if (edges == 3 && port_arready !== 1'b1)
-          fail("the read was not taken at the third aclk edge after aresetn rises");
+        if (edges == accept && port_arready !== 1'b1)
+          fail($sformatf("the read was not taken at aclk edge %0d after aresetn rises", accept));
         if (port_arready === 1'b1)
           done_a = 1'b1;
         s_axi_arvalid = !done_a;
@@ -1099,6 +1230,8 @@ module lagcorr_tb;
         OP_WRITE_READ: do_write_read(a[15:8], x, a[7:0], y, flags[5] ? z[15:8] : 0);
         OP_READ_PAIR: do_read_pair(a[15:8], a[7:0], x, y, z);
         OP_WRITE_PAIR: do_write_pair(a[7:0], x, y, z);
+        OP_ADDR_PAIR: do_addr_pair(a[15:8], x, a[7:0], y, z);
+        OP_WATCH: do_watch(a[7:0], x, y, z);
         OP_READY: begin
           ready_mode = flags;
           ready_percent = x;
@@ -1161,9 +1294,20 @@ module lagcorr_tb;
           $display("[%0d] %s: aresetn released", cycle, test_name);
         end
         OP_IRQ: begin
-          repeat (4) aclk_step();
-          if (port_irq !== flags[0])
-            fail($sformatf("irq is %b, expected %b", port_irq, flags[0]));
+          if (flags[2]) begin
+            irq_watch = 1'b0;
+          end else begin
+            repeat (4) aclk_step();
+            if (port_irq !== flags[0])
+              fail($sformatf("irq is %b, expected %b", port_irq, flags[0]));
+            irq_level = flags[0];
+            irq_watch = flags[1];
+          end
+        end
+        OP_TEST_MODE: begin
+          clk_step();
+          test_mode = flags[0];
+          $display("[%0d] %s: test_mode %b", cycle, test_name, test_mode);
         end
         default: begin
           fail($sformatf("unknown operation 0x%02x at %0d", code, pc - 1));

@@ -31,6 +31,8 @@ POLL = 0x22
 WRITE_READ = 0x23
 READ_PAIR = 0x24
 WRITE_PAIR = 0x25
+ADDR_PAIR = 0x26
+WATCH = 0x27
 READY = 0x30
 WAIT_WORD = 0x31
 FRAMES = 0x32
@@ -41,6 +43,7 @@ CORE_RELEASE = 0x41
 AXI_RESET = 0x42
 AXI_RELEASE = 0x43
 IRQ = 0x44
+TEST_MODE = 0x45
 
 # PUSH flags
 PUSH_FRAME = 1
@@ -51,6 +54,7 @@ RESP_ANY = 4
 AW_FIRST = 8
 W_FIRST = 16
 HOLD = 32
+TAKEN = 64
 
 # reset flags
 WINDOW_IN_FLIGHT = 1
@@ -60,9 +64,14 @@ WINDOW_PROBE = 4
 WRITE_PROBE = 2
 READ_PROBE = 4
 
+# IRQ flags
+IRQ_HOLD = 2
+IRQ_RELEASE = 4
+
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
+READY_ALTERNATE = 3
 
 
 def encode(code, flags=0, a=0, x=0, y=0, z=0):
@@ -139,16 +148,22 @@ class Scenario:
             self.model_push(block, first, count, frame, every)
 
     def model_push(self, block, first=0, count=lm.BLOCK_WORDS, frame=True, every=False):
-        for index, data in enumerate(self.words(block)[first:first + count]):
+        words = self.words(block)
+        for index in range(count):
+            data = words[(first + index) % lm.BLOCK_WORDS]
             self.model.push(data, every or (frame and index == 0))
 
     def push_wait(self):
         self.emit(PUSH_WAIT)
 
     # register access
+    def taken(self, address):
+        return TAKEN if (address & 0xFC) == lm.VIS_DATA and self.model.window_open() else 0
+
     def write(self, address, data, strobe=0xF, aw_delay=0, w_delay=0, b_hold=0, check=True):
+        taken = self.taken(address)
         response = self.model.write(address, data, strobe)
-        flags = response | (0 if check else RESP_ANY)
+        flags = response | taken | (0 if check else RESP_ANY)
         if aw_delay:
             flags |= W_FIRST
         if w_delay:
@@ -159,8 +174,9 @@ class Scenario:
         self.emit(WRITE, flags=flags, a=address, x=data, y=strobe, z=(b_hold << 8) | delay)
 
     def read(self, address, mask=0xFFFFFFFF, r_hold=0):
+        taken = self.taken(address)
         data, response = self.model.read(address)
-        flags = response | (HOLD if r_hold else 0)
+        flags = response | taken | (HOLD if r_hold else 0)
         self.emit(READ, flags=flags, a=address, x=data & mask, y=mask, z=r_hold << 8)
         return data
 
@@ -187,8 +203,26 @@ class Scenario:
         self.model.write(address, second)
         self.emit(WRITE_PAIR, a=address, x=first, y=second, z=hold)
 
-    def irq(self):
-        self.emit(IRQ, flags=self.model.irq())
+    def address_pair(self, write_address, data, read_address, w_delay=0):
+        expected = self.model.read(read_address)[0]
+        self.model.write(write_address, data)
+        self.emit(ADDR_PAIR, a=(write_address << 8) | read_address, x=data, y=expected, z=w_delay)
+
+    def watch(self, address, value, mask, cycles):
+        seen = self.model.read(address)[0]
+        if seen & mask != value:
+            raise lm.ModelError("%s: watch of 0x%02x for 0x%x disagrees with the model (0x%x)"
+                                % (self.name, address, value, seen))
+        self.emit(WATCH, a=address, x=value, y=mask, z=cycles)
+
+    def irq(self, hold=False):
+        self.emit(IRQ, flags=self.model.irq() | (IRQ_HOLD if hold else 0))
+
+    def irq_release(self):
+        self.emit(IRQ, flags=IRQ_RELEASE)
+
+    def test_mode(self, level):
+        self.emit(TEST_MODE, flags=level)
 
     # output stream
     def ready(self, mode, percent=50, seed=1, longest=0):
@@ -219,6 +253,8 @@ class Scenario:
 
     # resets
     def core_reset(self, flags=0, delay=0):
+        if flags & (WINDOW_IN_FLIGHT | WINDOW_WRITE_IN_FLIGHT) and not self.model.window_open():
+            raise lm.ModelError("%s: a window access cut by rst_n must be taken first" % self.name)
         self.model.core_reset_assert()
         self.emit(CORE_RESET, flags=flags, x=delay)
 
@@ -227,6 +263,10 @@ class Scenario:
         self.emit(CORE_RELEASE, flags=flags, a=block)
         if flags & PUSH_PROBE:
             self.model_push(block)
+
+        # the probe read is taken, and a core reset leaves no known lane word to compare
+        if flags & WINDOW_PROBE:
+            self.model.vis_addr = (self.model.vis_addr + 1) % lm.WORDS
 
     def axi_reset(self, flags=0, delay=0):
         self.model.axi_reset_assert()
@@ -297,7 +337,7 @@ def workload(library):
         scenario.push(blocks[block + 1])
         if block == 3:
             scenario.wait(1500)
-            scenario.read(lm.STATUS, ~lm.COMPLETE & 0xFFFFFFFF)
+            scenario.read(lm.STATUS)
 
     scenario.note("drain")
     scenario.settle()
@@ -309,7 +349,7 @@ def workload(library):
 
 def stalls(library):
     scenario = Scenario("stalls", library, 200000)
-    blocks = [library.random(20 + index) for index in range(11)]
+    blocks = [library.random(20 + index) for index in range(15)]
 
     scenario.note("setup")
     scenario.write(lm.RX_MASK, 0x00010001)
@@ -328,7 +368,7 @@ def stalls(library):
             scenario.ready(READY_LOW)
             scenario.push(blocks[block + 1])
             scenario.wait(3000)
-            scenario.read(lm.STATUS, lm.BUSY | lm.IDLE | lm.EMITTING)
+            scenario.read(lm.STATUS)
             scenario.note("short stalls")
             scenario.ready(READY_RANDOM, 40, 11, longest=3)
         else:
@@ -353,6 +393,29 @@ def stalls(library):
         scenario.wait_word(frame, 0)
         scenario.finish()
         scenario.push(blocks[frame - first + 8])
+    scenario.settle()
+    scenario.check_registers()
+
+    # a consumer that is ready in every other cycle keeps up with the reads, so the enable never drops
+    scenario.note("half rate")
+    first = len(scenario.model.frames)
+    scenario.measure()
+    scenario.ready(READY_ALTERNATE, 0)
+    scenario.push(blocks[11])
+    scenario.push(blocks[12])
+    for frame in (first + 1, first + 2, first + 3):
+        scenario.wait_word(frame, 0)
+        scenario.finish()
+        if frame < first + 3:
+            scenario.push(blocks[frame - first + 12])
+
+        # the phase of vis_ready moves a first word by one cycle, so each phase is measured alone
+        if frame == first + 1:
+            scenario.wait(1000)
+            scenario.ready(READY_HIGH)
+            scenario.wait(3)
+            scenario.ready(READY_ALTERNATE, 1)
+            scenario.measure()
     scenario.settle()
     scenario.check_registers()
     return scenario
@@ -393,7 +456,11 @@ def integrations(library):
         scenario.at(block * BLOCK_TIME + 2300)
         scenario.push(order[block + 1])
         if block == 4:
-            scenario.read(lm.STATUS, ~lm.COMPLETE & 0xFFFFFFFF)
+            scenario.read(lm.STATUS)
+        if block in (1, 6, 7):
+            # the next integration starts before the last total is written, so COMPLETE never rises
+            scenario.at((block + 1) * BLOCK_TIME)
+            scenario.watch(lm.STATUS, lm.BUSY, lm.IDLE | lm.BUSY | lm.COMPLETE, 600)
     scenario.note("drain")
     scenario.settle()
     scenario.check_registers()
@@ -467,7 +534,7 @@ def errors(library):
     scenario.model_push(blocks[10], count=60)
     scenario.core_reset()
     scenario.wait(40)
-    scenario.read(lm.STATUS, lm.CORE_READY)
+    scenario.read(lm.STATUS)
     scenario.read(lm.ERR_COUNT)
     scenario.read(lm.IRQ_STATUS)
     scenario.read(lm.CTRL)
@@ -485,7 +552,7 @@ def errors(library):
     scenario.push(blocks[13])
     scenario.wait(1500)
     scenario.write(lm.CTRL, 0)
-    scenario.read(lm.STATUS, lm.BUSY | lm.IDLE)
+    scenario.read(lm.STATUS)
     scenario.settle()
     scenario.check_registers()
 
@@ -573,7 +640,7 @@ def saturation(library):
 
 def resets(library):
     scenario = Scenario("resets", library, 150000)
-    blocks = [library.random(80 + index) for index in range(14)]
+    blocks = [library.random(80 + index) for index in range(18)]
 
     scenario.note("setup")
     scenario.write(lm.IRQ_ENABLE, lm.DONE)
@@ -594,7 +661,7 @@ def resets(library):
     scenario.model_push(blocks[3], count=50)
     scenario.core_reset()
     scenario.wait(30)
-    scenario.read(lm.STATUS, lm.CORE_READY)
+    scenario.read(lm.STATUS)
     scenario.read(lm.CTRL)
     scenario.read(lm.BLOCK_COUNT)
     scenario.core_release()
@@ -620,6 +687,12 @@ def resets(library):
     scenario.read(lm.VIS_ADDR)
     scenario.core_release()
     scenario.poll(lm.STATUS, lm.CORE_READY, lm.CORE_READY, 64)
+    for write, delay in ((True, 1), (True, 3), (False, 2), (False, 3)):
+        scenario.core_reset(WINDOW_WRITE_IN_FLIGHT if write else WINDOW_IN_FLIGHT, delay=delay)
+        scenario.wait(20)
+        scenario.core_release()
+        scenario.poll(lm.STATUS, lm.CORE_READY, lm.CORE_READY, 64)
+        scenario.read(lm.VIS_ADDR)
     scenario.write(lm.CTRL, lm.RUN)
     scenario.push(blocks[12])
     scenario.settle()
@@ -637,6 +710,7 @@ def resets(library):
     scenario.wait(20)
     scenario.core_release(WINDOW_PROBE)
     scenario.poll(lm.STATUS, lm.CORE_READY, lm.CORE_READY, 64)
+    scenario.read(lm.VIS_ADDR)
     scenario.write(lm.VIS_ADDR, 5)
     scenario.read(lm.VIS_ADDR)
     scenario.write(lm.VIS_DATA, 0x13579BDF)
@@ -648,6 +722,25 @@ def resets(library):
     scenario.core_reset()
     scenario.wait(20)
     scenario.core_release(PUSH_PROBE, blocks[7])
+    scenario.settle()
+    scenario.check_registers()
+
+    # rst_n while the last partials of a block are unloaded and the next block waits
+    scenario.note("late reset")
+    scenario.core_reset()
+    scenario.wait(20)
+    scenario.core_release()
+    scenario.poll(lm.STATUS, lm.CORE_READY, lm.CORE_READY, 64)
+    scenario.epoch()
+    scenario.push(blocks[15])
+    scenario.push(blocks[16])
+    scenario.at(BLOCK_TIME + 240)
+    scenario.core_reset()
+    scenario.wait(20)
+    scenario.read(lm.STATUS)
+    scenario.core_release()
+    scenario.poll(lm.STATUS, lm.CORE_READY, lm.CORE_READY, 64)
+    scenario.push(blocks[17])
     scenario.settle()
     scenario.check_registers()
 
@@ -687,6 +780,27 @@ def resets(library):
     scenario.axi_release()
     scenario.read(lm.VIS_ADDR)
     scenario.check_registers(~lm.COMPLETE & 0xFFFFFFFF)
+
+    # test_mode bypasses both synchronizers, so each domain leaves reset with its pin
+    scenario.note("test mode")
+    scenario.test_mode(1)
+    scenario.write(lm.CTRL, lm.RUN)
+    scenario.core_reset()
+    scenario.wait(20)
+    scenario.read(lm.STATUS)
+    scenario.core_release(PUSH_PROBE, blocks[14])
+    scenario.settle()
+    scenario.check_registers()
+    scenario.axi_reset()
+    scenario.wait(20)
+    scenario.axi_release(WRITE_PROBE, lm.IRQ_ENABLE, lm.DONE)
+    scenario.irq()
+    scenario.axi_reset()
+    scenario.wait(20)
+    scenario.axi_release(READ_PROBE, lm.IRQ_STATUS)
+    scenario.read(lm.CTRL)
+    scenario.test_mode(0)
+    scenario.check_registers()
     return scenario
 
 
@@ -729,6 +843,11 @@ def axi(library):
     scenario.read_pair(lm.RX_MASK, lm.ID, 5)
     scenario.write_pair(lm.RX_MASK, 0x66666666, 0x77777777, 5)
     scenario.read(lm.RX_MASK)
+    scenario.address_pair(lm.RX_MASK, 0x88888888, lm.RX_MASK)
+    scenario.read(lm.RX_MASK)
+    scenario.address_pair(lm.INT_LEN, 0x0005, lm.RX_MASK, w_delay=4)
+    scenario.read(lm.INT_LEN)
+    scenario.write(lm.INT_LEN, 1)
     scenario.write(lm.RX_MASK, 0)
     scenario.write(lm.VIS_ADDR, 0)
 
@@ -752,6 +871,12 @@ def axi(library):
     scenario.write(lm.VIS_ADDR, 0)
     for word in range(lm.WORDS):
         scenario.write(lm.VIS_DATA, (word * 0x9E3779B1 ^ 0xA5C3F00F) & 0xFFFFFFFF)
+    scenario.note("lane strobes")
+    for lane in range(4):
+        for step, strobe in enumerate((0x1, 0x2, 0x4, 0x8, 0x5, 0xA)):
+            scenario.write(lm.VIS_ADDR, step * 128 + lane * 32 + 5 * step + lane)
+            scenario.write(lm.VIS_DATA, 0x5AC396E1 ^ (0x11111111 * lane), strobe=strobe)
+    scenario.write(lm.VIS_ADDR, 0)
     scenario.read(lm.STATUS)
     scenario.read(lm.VIS_ADDR)
     for word in range(lm.WORDS):
@@ -807,14 +932,18 @@ def axi(library):
     scenario.push(blocks[9])
     scenario.push(blocks[10])
     scenario.push_wait()
-    scenario.push(blocks[11], count=64, every=True, model=False)
+    scenario.push(blocks[11], count=96, every=True, model=False)
     scenario.wait(20)
     scenario.model_push(blocks[11], count=30, every=True)
+
+    # irq must not fall, because the drop in the clear's own cycle sets DROP again
+    scenario.irq(hold=True)
     scenario.write(lm.IRQ_STATUS, lm.DROP)
-    scenario.model_push(blocks[11], first=30, count=34, every=True)
+    scenario.model_push(blocks[11], first=30, count=66, every=True)
     scenario.push_wait()
     scenario.read(lm.IRQ_STATUS)
     scenario.read(lm.ERR_COUNT)
+    scenario.irq_release()
     scenario.irq()
     scenario.write(lm.IRQ_STATUS, lm.DROP)
     scenario.read(lm.IRQ_STATUS)
@@ -826,7 +955,48 @@ def axi(library):
     return scenario
 
 
-SCENARIOS = [workload, stalls, integrations, errors, saturation, resets, axi]
+def counts(library):
+    scenario = Scenario("counts", library, 250000)
+    blocks = [library.random(120 + index) for index in range(5)]
+    flood = 0xFFFF + 5
+
+    # block 1 emits the integration of block 0 and freezes behind the held stream
+    scenario.note("setup")
+    scenario.write(lm.IRQ_ENABLE, lm.DROP | lm.FRAME)
+    scenario.write(lm.CTRL, lm.RUN)
+    scenario.ready(READY_LOW)
+    scenario.push(blocks[0])
+    scenario.push(blocks[1])
+    scenario.finish()
+    scenario.poll(lm.BLOCK_COUNT, 2, 0xFFFFFFFF, 3 * BLOCK_TIME)
+    scenario.wait(200)
+    scenario.check_registers()
+
+    # a frame start in every cycle restarts the block in the free buffer
+    scenario.note("frame errors")
+    scenario.push(blocks[2], count=flood, every=True)
+    scenario.push_wait()
+    scenario.read(lm.ERR_COUNT)
+    scenario.irq()
+
+    # with both buffers held, a frame start in every cycle drops a block
+    scenario.note("drops")
+    scenario.push(blocks[3])
+    scenario.push(blocks[4], count=flood, every=True)
+    scenario.push_wait()
+    scenario.check_registers()
+    scenario.irq()
+
+    scenario.note("release")
+    scenario.ready(READY_HIGH)
+    scenario.wait_word(0, lm.WORDS - 1)
+    scenario.finish()
+    scenario.settle()
+    scenario.check_registers()
+    return scenario
+
+
+SCENARIOS = [workload, stalls, integrations, errors, saturation, resets, axi, counts]
 
 
 def main():

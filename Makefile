@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/lagcorr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help model cases bench checks ci signoff clean
+.PHONY: help bench bench-ci early four-state-ci check ci signoff signoff-run picture clean
 
 help:
 	@echo "targets: model cases bench ci-flow ci signoff views clean (and the flow stages in flow/flow.mk)"
@@ -19,9 +19,42 @@ help:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# what CI runs on every landing
+# the sign-off command's function checks, as CI runs them
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+
+# constraints and taps on the placed database, in every mode and corner
+early:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_DATABASE) --out $(SIGNOFF_OUT)/early
+
+# reset from an unknown state on the synthesized netlist, and its failing case
+four-state-ci:
+	bash scripts/four_state_sim.sh $(FLOW_RESULTS)/1_2_yosys.v $(CURDIR)/build/checks/four_state
+	$(MAKE) --no-print-directory four-state-fails
+
+# the README's test command: what CI runs on every landing
+check: model cases-check bench-ci ci-flow early four-state-ci
+	@echo "check: all passed"
+
 ci:
 	bash .ci/run
 
+# rebuild everything from the committed files, then the whole sign-off and the project's own checks
+signoff:
+	rm -rf build/flow build/signoff build/checks build/views
+	$(MAKE) final
+	$(MAKE) signoff-run
+
+signoff-run:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/lagcorr || status=1; \
+	$(MAKE) --no-print-directory script-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
+
+# layout picture for the README, from the final GDS
+picture:
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=doc/layout.png

@@ -306,8 +306,13 @@ Scan
 Scan is inserted by the flow: flops are swapped for scan flops after the
 floorplan and stitched by location after global placement into 8 chains. The
 ``aclk`` flops form chain 7 alone. No chain crosses a clock domain, and none
-ends on a synchronizer's first stage. The scan ports stand in the RTL with the
-outputs tied low, and are listed in the sign-off configuration as inserted.
+ends on a synchronizer's first stage. The four flops of the reset synchronizers stay
+plain flops: ``test_mode`` bypasses their output in test, and a plain first
+stage feeds only the second. Chains 0 to 6 each take one of seven strips of
+equal flop count from west to east, running north up one half of the strip
+and back south down the other, so that every chain starts and ends near the
+scan pins on the south edge. The scan ports stand in the RTL with the outputs
+tied low, and are listed in the sign-off configuration as inserted.
 
 Floorplan
 ---------

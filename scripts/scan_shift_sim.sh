@@ -42,7 +42,7 @@ yosys -q -l "$work/cells.log" -p "$read_libs write_verilog -noattr $work/cells.v
 # Compile the netlist with Verilator
 echo "scan_shift: compiling with Verilator"
 rm -rf "$work/obj"
-if ! verilator --cc --exe --build -j 4 -O1 --top-module lagcorr \
+if ! verilator --cc --exe --build -j "${CHECK_THREADS:-4}" -O1 --top-module lagcorr \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
     --x-initial unique --x-assign unique \
     -Mdir "$work/obj" -o scan_shift \

@@ -1,9 +1,9 @@
 # Scan, reset and clock checks
 
-CHECK_THREADS ?= 4
+export CHECK_THREADS ?= 4
 FLOW_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/lagcorr/base
 CHECK_BUILD = $(CURDIR)/build/checks
-INSERTION_RUN = PROJECT_HOME=$(CURDIR) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+INSERTION_RUN = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/insertion_delay.tcl
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \

@@ -49,3 +49,14 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift"
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and the two low address bits are ignored, as the interface description states"

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS, TNS and hold are in
+ns, at the slow corner for setup and the fast corner for hold, from the
+sign-off command where it ran and from the flow's own report otherwise. Area
+is cell area plus macros, over the core. A record of each run stands beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - GR overflow
+     - DRC
+     - Utilization
+     - Record
+   * - r1 placement
+     - working tree after ``af1d2a3``
+     - detailed placement
+     - 31,776
+     - +0.39
+     - 0
+     - -0.69 (before hold repair)
+     -
+     -
+     - 53.9%
+     - ``r1-first-layout.rst``
+   * - r1 routed
+     - working tree after ``af1d2a3``
+     - GDS, full sign-off
+     - 34,220
+     - -1.64 (sign-off)
+     - -10.43 (sign-off)
+     - -0.065 (sign-off)
+     - 0
+     - pending
+     - 56.8%
+     - ``r1-first-layout.rst``

@@ -14,6 +14,7 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include flow/views.mk
 
 # run the bench, mutants and coverage of the sign-off command on the RTL
 bench:
@@ -49,7 +50,7 @@ signoff-run:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/lagcorr || status=1; \
 	$(MAKE) --no-print-directory script-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views views-fails || status=1; \
 	exit $$status
 
 clean:

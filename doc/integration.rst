@@ -8,33 +8,91 @@ timing views. You should need no timing exception of your own to close it.
 Views
 -----
 
-``make views`` builds the hand-off set from the signed-off database.
+``make views`` builds the hand-off set in ``build/views/`` from the routed
+database of the flow (``FLOW_VARIANT``, by default ``base``). It takes about
+two minutes on four threads and stops at the first view that cannot be
+written or fails its check. Run ``make insertion-delay`` on the same database
+first, because its report is part of the set.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
    * - Layout
-     - ``build/views/lagcorr.gds``
+     - ``lagcorr.gds``
+     - The flow's final GDS with the memories merged, top cell ``lagcorr``
    * - Abstract
-     - ``build/views/lagcorr.lef``
-   * - Timing, slow corner (1.08 V, 125 C)
-     - ``build/views/lagcorr_slow.lib``
-   * - Timing, fast corner (1.32 V, -40 C)
-     - ``build/views/lagcorr_fast.lib``
+     - ``lagcorr.lef``
+     - Macro ``lagcorr`` of class BLOCK, the size of the die. Signal pins are
+       on Metal2 at the north and south edges and on Metal3 at the east and
+       west edges. ``VDD`` and ``VSS`` are the TopMetal1 straps. Metal1 to
+       Metal5 are obstructed over the whole block.
    * - Netlist
-     - ``build/views/lagcorr.v``
+     - ``lagcorr.v``
+     - The final netlist without supply pins or physical-only cells. The
+       supplies join the chip's in the layout at the TopMetal1 straps, so the
+       netlist needs no supply connection.
+   * - Timing, slow corner
+     - ``lagcorr_slow.lib``
+     - Library ``lagcorr_slow`` with cell ``lagcorr``. Cells and memories at
+       1.08 V and 125 C, wire capacitance 12% above nominal.
+   * - Timing, fast corner
+     - ``lagcorr_fast.lib``
+     - Library ``lagcorr_fast`` with cell ``lagcorr``. Cells at 1.32 V and
+       -40 C, memories at 1.32 V and -55 C, wire capacitance 12% below
+       nominal.
    * - Parasitics
-     - ``build/views/lagcorr_slow.spef``, ``build/views/lagcorr_fast.spef``
+     - ``lagcorr_slow.spef``, ``lagcorr_fast.spef``
+     - The routed wires of the block as each timing model saw them
    * - Constraints
-     - ``constraints/lagcorr.sdc``
+     - ``lagcorr.sdc``
+     - A copy of ``constraints/lagcorr.sdc``. It selects the mode from
+       ``SIGNOFF_MODE`` and sources ``/opt/signoff/sdc.tcl`` of the sign-off
+       installation for the port budgets.
    * - Insertion delay report
-     - ``build/views/insertion_delay.rpt``
+     - ``insertion_delay.rpt``
+     - The report of ``make insertion-delay`` at both corners
 
-Each timing view is written in an OpenROAD session of its own with one corner
-loaded, because a session with both corners gives the fast view the slow
-clock-to-output and hides hold misses at the top.
+Each timing model is written in an OpenROAD session of its own with one
+corner loaded, because a session with both corners gives the fast model the
+slow clock-to-output and hides hold misses at the top. The session extracts
+the routed wires with the kit's OpenRCX rules. These rules have one nominal
+corner, so the capacitance is scaled up for the slow corner, where setup
+binds, and down for the fast corner, where hold binds. The constraints are
+then read in functional mode with the clocks propagated. The clock ports get
+no driving cell, because ``write_timing_model`` would add that driver's delay
+to every arc, and the chip times its own clock driver.
+
+Keep these limits of the timing models in mind:
+
+* They cover functional mode only. ``scan_en`` and ``test_mode`` have no
+  arcs, because the constraints hold them at 0, and no model is written for
+  scan shift.
+* They are nominal at their corner, because ``write_timing_model`` leaves out
+  the 5% derates of the constraints. A derate that you set at the chip scales
+  the block's clock-to-output and clock tree arcs, but not its setup and hold
+  arcs. Those lack the block's own variation, which is worth up to 0.13 ns of
+  hold at the slow corner and 0.05 ns at the fast corner (both at
+  ``vis_ready``). Keep that much hold margin at the block's inputs.
+* They assume a sharp edge at ``clk`` and ``aclk``. Each 100 ps of transition
+  at those pins adds about 55 ps of latency inside the block at the slow
+  corner and 35 ps at the fast corner.
+
+``make views`` checks each view as it writes it. The GDS must have the single
+top cell ``lagcorr``. The LEF is read back into OpenROAD beside the routed
+database. Its size must equal the die, every port must have a pin of the
+same direction and use, each signal pin must lie on the edge that the plan
+gives it, the supply pins must be on TopMetal1 only, and the obstructions
+must cover Metal1 to Metal5 and no other layer. Each Liberty file is read
+back in OpenSTA and must hold the one cell ``lagcorr`` with a pin for every
+port. The insertion delay report must be newer than the database and name it
+at both corners. ``make views-fails`` shows the LEF check failing on an
+abstract with ``smp_valid`` and ``vis_ready`` swapped, and the Liberty check
+failing on a model with a pin that the design lacks. The arcs of the models
+are not compared with flat timing of the block, and the GDS is left to the
+DRC and LVS of sign-off.
 
 Clocks
 ------

@@ -60,3 +60,9 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), whose low bit is 0"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the two low address bits are ignored, as the interface description states"
+
+# layout decks
+[decks]
+# The extra rules run on one core for over half an hour at this size, and a
+# release of over 10,000 cells leaves them out too.
+extra_rules = false

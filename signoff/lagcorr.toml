@@ -7,10 +7,13 @@ patience = 4
 # clk and aclk have aligned rising edges and are timed as one synchronous pair
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+flow_variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lagcorr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lagcorr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lagcorr/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/6_final.gds"
 
 # modes
 [[mode]]

@@ -404,9 +404,61 @@ worse than -0.43 ns) before routing starts.
 Size
 ----
 
+The first layout (run r1 in ``runs/``) gave these counts at ``TILE_ROWS`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells after synthesis
+   * - Array (``corr_array``)
+     - 1,664
+     - 17,104
+   * - Lanes (four ``acc_lane``)
+     - 496
+     - 5,803
+   * - Operand select
+     - 563
+     - 2,518
+   * - Sample buffer control
+     - 294
+     - 755
+   * - Scheduler, output, AXI4-Lite, reset synchronizers
+     - 601
+     - 3,547
+   * - Total
+     - 3,618
+     - 29,727 (28,983 without buffers)
+
+These are hierarchical counts at the slow corner. As placed, with scan flops
+and the flow's repair buffers, the block holds 31,776 cells, and 34,220 once
+the clock tree and hold repair are in. The array is larger than first
+planned (17,100 cells against 11,000), because the kit has no flop with an
+enable, so each data-enabled flop carries a multiplexer, and each cell's
+13-bit adder maps to about 60 cells.
+
 The customer's estimate is 29,000 cells as placed. ``TILE_ROWS`` is set to 8
 or 16, whichever comes nearer 29,000 as placed. 4 rows is excluded, because
 32 passes of 272 cycles give 8,704 cycles a block against the limit of
 4,700. 16 rows doubles the array and the enable's loads, makes the unload mux
 64:1, needs 256 emission reads in each 256-cycle accumulate window, and needs
-a larger floorplan.
+a larger floorplan. A trial synthesis at 16 rows gave 35,900 cells and 5,770
+flops, against 20,500 cells for 8 rows with the same script, which scales to
+about 55,000 as placed. 8 rows (31,776 placed) is
+much nearer 29,000, so ``TILE_ROWS`` stays at 8, and the planned size is
+corrected to the measured one.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``087af6a``. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The outline follows from the measured area. At placement the standard cells
+take 475,309 um2 and the macros 788,962 um2. At 54% utilization that asks for
+a core of 2.341 mm2. The core is kept at 1,700.16 x 1,379.70 um (2.346 mm2,
+53.9% at placement), which holds the lane stack exactly, inside a die of
+1,719.36 x 1,402.38 um. The aspect ratio is 1.23 for the core and 1.23 for the
+die. The clock tree, hold repair and timing repair raise the final
+utilization to about 57%.

@@ -39,7 +39,7 @@ Size
 The array takes 17,104 of the synthesized cells and 1,664 of the 3,618 flops
 (``flow/unit_report.py``). The placed count is 9.6% above the customer's
 estimate of 29,000. Sixteen rows would double the array and the enable's
-loads and give about 48,000 placed cells, so ``TILE_ROWS`` stays at 8, and the
+loads and give about 55,000 placed cells, so ``TILE_ROWS`` stays at 8, and the
 plan's size is corrected to the measured count.
 
 Timing

@@ -165,16 +165,25 @@ of the first block you want: stored blocks are discarded while ``RUN`` is 0.
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps. Cross them with
-the chip's TopMetal2 straps and via them down at every crossing. The static
-IR-drop figure of the block is computed with a feed point at each crossing of
-a TopMetal1 strap with a TopMetal2 strap at the pitch given in the sign-off
-configuration (``[power]`` sources). The drop at chip level adds to the
-block's, so the chip's share of the 3% budget is what the block leaves.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide at a
+pitch of 75.6 um for each net: VSS at x = 23.2 um and every 75.6 um after it,
+VDD 37.8 um to the right of each VSS strap, over the whole height of the
+die. Run the chip's TopMetal2 straps across them, one VDD and one VSS strap
+at most every 200 um of height, and via them down at every crossing with a
+strap of the same net.
+
+The block's static IR drop is computed with a feed point at each such
+crossing, for TopMetal2 rows at y = 100 um and every 200 um after it
+(``scripts/power_sources.py``, which writes the sign-off ``[power]``
+sources). A denser chip grid only lowers the drop. The drop at chip level
+adds to the block's, so the chip may use whatever of the 3% the block
+leaves.
 
 Scan
 ----
 
-Eight chains: chains 0 to 6 on ``clk``, chain 7 on ``aclk``. Shift at 25 MHz
-with ``scan_en`` and ``test_mode`` at 1. The chain lengths are in
-``build/flow/.../scan_chains.txt`` after a build.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
+``clk``, 479 or 480 flops each, and chain 7 on ``aclk``, 174 flops. Shift at
+25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets released. The
+four reset synchronizer flops are not scanned. A build writes the order of
+every chain to ``scan_chains.txt`` beside the flow's results.

@@ -39,6 +39,14 @@ set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 0.40
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 0.61
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 0.40
 
+# The SRAMs' input pins lose up to 0.25 ns of hold between global routing
+# and extraction, so the flow repairs the paths into them with that margin.
+if {$mode eq "flow"} {
+  set sram_clocks [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
+  set_clock_uncertainty -setup 0.26 $sram_clocks
+  set_clock_uncertainty -hold 0.30 $sram_clocks
+}
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -51,13 +51,17 @@ export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl
 # Placement: cells take about a third of the free core, so spread them only
 # a fifth of the way from their lowest density to full
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_stitch.tcl)
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.06
+export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
+
+# Long nets read slower once routed and extracted than the global route
+# estimates, so repair slew and load with a margin of 30%
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8

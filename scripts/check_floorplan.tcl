@@ -137,6 +137,7 @@ foreach {upper lower gap} $target_gaps {
 
 # Check the keep-outs: a hard blockage along every macro side that faces the
 # core, at least as deep as the settings give on the pin side
+set failures_before $failures
 set hard {}
 set soft {}
 foreach blockage [$block getBlockages] {
@@ -191,7 +192,7 @@ foreach {pattern master orientation place} $target_macros {
 }
 if {[llength $soft] == 0} {
   fail "no soft blockage between u_lane1 and u_lane2"
-} else {
+} elseif {$failures == $failures_before} {
   pass "[llength $hard] keep-outs and [llength $soft] soft blockages"
 }
 
@@ -266,6 +267,7 @@ pass "$checked ports on their sides"
 
 # Check the routing layers: signals on Metal2 to Metal5, supplies up to
 # TopMetal1, and nothing on TopMetal2
+set failures_before $failures
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} expected {Metal2 Metal5} {
@@ -326,7 +328,9 @@ if {$high_wires} {
 if {$top_wires} {
   fail "$top_wires supply shapes lie on TopMetal2"
 }
-pass "routing layers"
+if {$failures == $failures_before} {
+  pass "routing layers"
+}
 
 # Check the scan chains once the flow stitches them: trace each scan_out
 # back through flops, lockup latches and buffers to its own scan_in

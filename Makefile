@@ -15,6 +15,7 @@ help:
 -include flow/flow.mk
 -include scripts/scripts.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # run the bench, mutants and coverage of the sign-off command on the RTL
 bench:
@@ -41,16 +42,19 @@ ci:
 	bash .ci/run
 
 # rebuild everything from the committed files, then the whole sign-off and the project's own checks
+RELEASE_VARIANT := release
+
 signoff:
 	rm -rf build/flow build/signoff build/checks build/views
 	$(MAKE) final
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=$(RELEASE_VARIANT)
 	$(MAKE) signoff-run
 
 signoff-run:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/lagcorr || status=1; \
-	$(MAKE) --no-print-directory script-checks || status=1; \
-	$(MAKE) --no-print-directory views views-fails || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D flow_variant=$(RELEASE_VARIANT) --out $(SIGNOFF_OUT)/lagcorr || status=1; \
+	$(MAKE) --no-print-directory script-checks FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory views views-fails FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	exit $$status
 
 clean:

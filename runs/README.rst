@@ -43,3 +43,25 @@ this table.
      - pending
      - 56.8%
      - ``r1-first-layout.rst``
+   * - r2 routed
+     - ``863ea34``
+     - GDS
+     - 34,521
+     - +0.589 (flow extraction, func)
+     - 0
+     - +0.054 (flow extraction, func)
+     - 0
+     - 0 (router)
+     - 56.9%
+     - ``r2-release.rst``
+   * - release (ECO on r2)
+     - ``863ea34`` and the ECO script
+     - GDS, full sign-off
+     - 34,638
+     - +0.212 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.0%
+     - ``r2-release.rst``

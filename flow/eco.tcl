@@ -1,0 +1,205 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the routed database
+puts "eco: reading $::env(ECO_DATABASE)"
+read_db $::env(ECO_DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints in the flow's own mode, in which scan_en and test_mode
+# are free, so that shift paths get hold repair too
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scale the wire capacitance of each corner as the extraction does, so that
+# new wires are estimated on the same terms as the extracted ones
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner scale} $::env(ECO_WIRE_SCALE) {
+  set scene [sta::find_scene $corner]
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] == 0} continue
+    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
+      [expr {[est::layer_capacitance $layer $scene] * $scale}]
+  }
+}
+
+proc report_violations {stage} {
+  foreach corner {slow fast} {
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+      sta::redirect_string_begin
+      report_check_types -$check -violators -scenes $corner
+      lappend counts [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    }
+    puts [format "eco: %s, %s corner: %d slew, %d capacitance, %d fanout violations" \
+      $stage $corner {*}$counts]
+  }
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "eco: %s, setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" $stage \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
+}
+
+proc read_parasitics {folder} {
+  foreach corner {slow fast} {
+    set spef $folder/$corner.spef
+    if {![file exists $spef]} {
+      set spef [lindex [lsort [glob $folder/${corner}_*.spef]] 0]
+    }
+    puts "eco: reading $spef for the $corner corner"
+    read_spef -corner $corner $spef
+  }
+}
+
+# Each pin of a net with its cell, master and place
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Remove the fillers, then record every cell and the pins of every net
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Route changes incrementally with the flow's global routing reserve
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Take the extracted parasitics for the nets as routed. Nets that the
+# repairs change fall back to global routing estimates.
+estimate_parasitics -global_routing
+read_parasitics $::env(ECO_PARASITICS)
+report_violations before
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+
+# Repair slew, capacitance and fanout. Long nets read up to 1.4 times their
+# estimated load once routed and extracted, and the SRAM pins allow 0.476 ns
+# at the typical corner against 0.595 ns at the slow, so repair with 30% to
+# spare.
+puts "eco: repairing slew, capacitance and fanout"
+repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
+report_violations "after repair_design"
+
+# Buffer each SRAM input that is still over its slew limit. Its driver is at
+# its largest size, or is slowed by its own input ramp, which repair_design
+# does not repair while that ramp is within the cells' limit.
+set buffered {}
+foreach corner {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  set report [sta::redirect_string_end]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || $name in $buffered} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name eco_sram_buffer -net_name eco_sram_net
+    lappend buffered $name
+    puts "eco: buffered $name at the $corner corner"
+  }
+}
+report_violations "after buffering SRAM inputs"
+
+# Repair setup, then hold. The fast corner's extraction gives less delay than
+# the estimates on new nets, so hold gets 0.08 ns to spare.
+puts "eco: repairing setup"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+report_violations "after setup repair"
+
+# Hold repair legalizes its buffers as it goes, so lock every cell that the
+# repairs have not touched before it starts
+set locked {}
+foreach inst [$block getInsts] {
+  set record [list [[$inst getMaster] getName] [$inst getLocation] PLACED]
+  if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $record} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: repairing hold, [llength $locked] cells locked"
+repair_timing -hold -hold_margin 0.08 -match_cell_footprint
+report_violations "after hold repair"
+
+# Legalize the new and resized cells only, then unlock the others
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins were added, removed, resized or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+puts "eco: detailed routing on $::env(NUM_CORES) threads"
+detailed_route {*}$route_args
+
+# Repair antennas on the rerouted nets and route again. The margin of 20%
+# saves a round, because each round is a detailed route of the whole block.
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  repair_antennas -ratio_margin 20
+  puts "eco: detailed routing after antenna repair"
+  detailed_route {*}$route_args
+  incr rounds
+}
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Write the database before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Extract the result and report it
+set ::env(ECO_PARASITICS) $::env(ECO_PARASITICS_AFTER)
+source $::env(PROJECT_HOME)/flow/eco_extract.tcl
+read_parasitics $::env(ECO_PARASITICS)
+report_violations after
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3

@@ -125,7 +125,21 @@ foreach corner {slow fast} {
     puts "eco: buffered $name at the $corner corner"
   }
 }
-report_violations "after buffering SRAM inputs"
+
+# Give a clock buffer of its own to each register that the tree left on a
+# trunk net. Its clock pin sees the trunk's slew, which can exceed the 150 ps
+# that sign-off allows at the typical corner. A leaf pin has under 0.1 ns at
+# the slow corner, and the typical corner reads about 0.85 times the slow one,
+# so 0.12 ns at the slow corner marks a pin off the leaves.
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.12} continue
+  set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [lmap coordinate $location {expr {$coordinate / double($dbu)}}] \
+    -buffer_name eco_clock_buffer -net_name eco_clock_net
+  puts "eco: buffered the clock pin [get_full_name $pin]"
+}
+report_violations "after buffering SRAM inputs and clock pins"
 
 # Repair setup, then hold. The fast corner's extraction gives less delay than
 # the estimates on new nets, so hold gets 0.08 ns to spare.

@@ -42,7 +42,7 @@ ci:
 	bash .ci/run
 
 # rebuild everything from the committed files, then the whole sign-off and the project's own checks
-RELEASE_VARIANT := release
+RELEASE_VARIANT := base_eco
 
 signoff:
 	rm -rf build/flow build/signoff build/checks build/views

@@ -65,3 +65,14 @@ this table.
      - 0 (sign-off ``drc``)
      - 57.0%
      - ``r2-release.rst``
+   * - base_eco (ECO on r2, current ECO script)
+     - ``7be6755``
+     - GDS, full sign-off
+     - 34,697
+     - +0.190 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.1%
+     - ``r2-release.rst``

@@ -78,3 +78,33 @@ second ECO round on the sign-off parasitics stopped in ``repair_design``:
 
 Not run on this database: the kit's extra DRC rules, which the configuration
 leaves out as a release does.
+
+Second ECO database
+-------------------
+
+The ECO script then gained two steps: a ``buf_4`` at each SRAM input that is
+still over its slew limit after ``repair_design``, and a ``buf_4`` at each
+register clock pin with more than 0.12 ns of slew at the slow corner (a pin
+left on an upper tree net). ``make eco`` on r2 with it gives ``base_eco``,
+the release database. Sign-off (``build/signoff/full3``, with ``--record``)
+passed 27 checks, clocks among them (91 ps of clock slew at the typical
+corner), with +0.190 ns of setup and +0.058 ns of hold. One pin stays over:
+
+::
+
+   OPEN  electrical  slew/func/slow_1p08V_125C: 1 pins over; worst
+         u_lane2.u_sram.u_macro/B_ADDR[4] 0.6517 ns (at most 0.5952)
+
+Its net runs 500 um from a ``buf_8`` to the macro pin and to a ``buf_1``
+another 200 um on, with seven antenna diodes on it. The ECO's own extraction
+read it under the limit, so the SRAM-pin step did not buffer it. A second ECO
+round on ``base_eco`` with the sign-off parasitics stopped where the round on
+``release`` had:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_vis_output.vis_data\[16\]$_DFFE_PN0P_/Q' and net 'net4867'
+
+The remaining fix is a buffer at that pin placed by an ECO that skips
+``repair_design``. It is not done.

@@ -8,7 +8,7 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-flow_variant = "release"
+flow_variant = "base_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/1_2_yosys.v"

@@ -5,34 +5,37 @@ flat macro on IHP SG13G2 at 115 MHz. It takes 32 receivers of 2-bit
 sign/magnitude samples, forms every ordered pair at lags 0, +1 and -1 with
 weights of ±1, ±3 and ±9, and integrates the products into 2,048 saturating
 32-bit totals. The SoC places four copies, one per sub-band. The block holds
-about 34,600 standard cells and six SRAM macros (two single-port 256x64
+about 34,700 standard cells and six SRAM macros (two single-port 256x64
 sample buffers and four two-port 512x32 accumulation lanes).
 
 ![Layout](doc/layout.png)
 
 ## Targets and results
 
-The block is **not signed off yet**. The last whole sign-off run (`make
-signoff-run` on the `release` database of commit `863ea34`, in
-`build/signoff/full2`) ended with SIGNOFF FAIL: 27 checks passed, and
-`clocks`, `electrical` and `record` failed on seven pins and a missing record
-file. Each stands in `signoff/pending` with its figure.
+The block is **not signed off**. The last whole sign-off run, on the release
+database `base_eco` (`make final` and `make eco` at commit `7be6755`, sign-off
+in `build/signoff/full3`), passed 27 checks. One SRAM address pin is 10% over
+its own slew limit, and that item stands open in `signoff/pending` with its
+cause. With the pending list of this commit, that run reads SIGNOFF OPEN: it
+printed FAIL for `clocks` and `record` only because the list then still held
+rows for them, which that run cleared.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.212 ns | sign-off `slack`, both modes |
-| Hold at the fast corner | slack ≥ 0 | +0.051 ns (+0.202 ns at slow) | sign-off `slack`, both modes |
-| AXI4-Lite clock, scan shift | 17.392 ns, 40 ns | met in both modes | sign-off `slack` |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.190 ns | sign-off `slack`, both modes |
+| Hold at the fast corner | slack ≥ 0 | +0.058 ns (+0.196 ns at slow) | sign-off `slack`, both modes |
+| AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met | sign-off `slack` |
 | Block cycles without stall | ≤ 4,700 | 4,608 | bench `workload`, `bench_block_cycles` |
-| Clock insertion delay, slow corner | ≤ 2.7 ns | 1.93 ns (`clk`), 1.05 ns (`aclk`); 2.09 ns with the port driver | `make insertion-delay` |
-| Clock insertion delay, fast corner | reported | 0.99 ns (`clk`), 0.50 ns (`aclk`) | `make insertion-delay` |
-| Utilization (cells and macros over the core) | 54% | 53.9% placed, 57.0% final | flow at placement; sign-off `placement` |
+| Clock insertion delay, slow corner | ≤ 2.7 ns | 1.94 ns (`clk`), 1.29 ns (`aclk`); 2.10 ns with the port driver | `make insertion-delay` |
+| Clock insertion delay, fast corner | reported | 1.00 ns (`clk`), 0.64 ns (`aclk`) | `make insertion-delay` |
+| Clock slew at the typical corner | ≤ 150 ps | 91 ps | sign-off `clocks` |
+| Utilization (cells and macros over the core) | 54% | 53.9% placed, 57.1% final | flow at placement; sign-off `placement` |
 | Outline | rectangle, 1:1 to 1.4:1 | die 1,719.36 x 1,402.38 um, aspect 1.23 | sign-off `placement` |
-| Static IR drop per rail | ≤ 3% | 0.18% (2.19 mV) | sign-off `ir` |
-| Slew, capacitance, fanout | kit and SDC limits | 3 pins over | sign-off `electrical` (open) |
-| Clock slew at the typical corner | ≤ 150 ps | 367 ps at 4 pins | sign-off `clocks` (open) |
+| Static IR drop per rail | ≤ 3% | 0.18% (2.2 mV) | sign-off `ir` |
+| Slew, capacitance, fanout | kit and SDC limits | 1 pin over (SRAM `B_ADDR[4]`, 0.652 ns against 0.595 ns) | sign-off `electrical` (open) |
 | DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Cells as placed | about 29,000 | 31,776 placed, 34,638 final | flow; sign-off `placement` |
+| Cells as placed | about 29,000 | 31,833 placed, 34,697 final | flow; sign-off `placement` |
+| Scan chains | 8, flushed | 8 chains of 479, 480 and 174 flops pass | `make scan-shift` |
 | Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Power on the workload | reported | 58.9 mW at 115 MHz | sign-off `power` |
@@ -43,19 +46,15 @@ Closed: the specification, the reference model and the testbench; the
 full-size RTL (frozen at `087af6a`); the flow from synthesis to GDS with scan,
 clock tree and a scripted ECO; lock, design, bench, coverage, mutants,
 gatesim, size, structure, equiv, rtl, crossings, placement, macros, grid,
-routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, sdc,
-constrained, exceptions and goals of the sign-off command; the project's own
-scan-shift, four-state and insertion-delay checks; the hand-off views.
+routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+sdc, constrained, exceptions, goals and record of the sign-off command; the
+project's own scan-shift, four-state and insertion-delay checks; the hand-off
+views (`make views`), built from the release database.
 
-Open, each with its reason in `signoff/pending`:
-
-- `electrical`: one SRAM enable pin 4% over its slew limit and two lane
-  registers driving up to 353 fF against 300 fF.
-- `clocks`: four clock pins with 367 ps of slew at the typical corner.
-- `record`: no whole run with `--record` on the release database yet.
-
-Each pending row names the fix. The block is not signed off, and the views in
-`build/views` are built from the database above.
+Open: `electrical`, one pin, in `signoff/pending`. Three attempts missed it
+(slew margin in the flow, the ECO's repair and SRAM-pin buffering, and a
+second ECO round, which OpenROAD stops with RSZ-0074). The views and the
+release go on from this database, which is not signed off.
 
 ## Using the repository
 

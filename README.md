@@ -74,6 +74,24 @@ kit in `$PDK_ROOT`.
 
 `build/` holds every result. It can be a link to a cache folder.
 
+## The project's own checks
+
+These cover what the sign-off command does not measure. Each is seen to fail
+once on a bad input kept under `tests/cases/`.
+
+| Check | Target | Failing case |
+|---|---|---|
+| `make scan-shift` | every chain flushes after exactly its length | `make scan-shift-fails` (a flop bypassed in chain 3) |
+| `make four-state` | no control output unknown after reset, from all-X (Icarus) | `make four-state-fails` (`s_axi_bvalid` never reset) |
+| `make insertion-delay` | clock insertion delay over every sink, SRAM pins included, ≤ 2.7 ns at the slow corner, reported at both | `make insertion-delay-fails` (a limit of 0.5 ns) |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers, chains | `make test-floorplan` (`u_lane1` turned R0) |
+| `make check-placed` | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply connected | `make test-placed` (a port the design lacks) |
+| `make model` | the reference model's hand-worked values | a wrong expected value |
+
+Skew at the port registers is measured by the sign-off `clocks` check
+(0.336 ns against its bound), so the project has no script of its own for it.
+Flat timing across levels does not arise, because the block is one level.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan and the clocking

@@ -56,6 +56,12 @@ Open: `electrical`, one pin, in `signoff/pending`. Three attempts missed it
 second ECO round, which OpenROAD stops with RSZ-0074). The views and the
 release go on from this database, which is not signed off.
 
+`make signoff` has not yet run end to end as one command. Its parts ran
+separately on the commits named above: `make final` (52 minutes on 8
+threads), `make eco` (about 35 minutes), the whole sign-off (18 minutes with
+`-j 10`) and the script checks and views (about 6 minutes). The kit's extra
+DRC rules are left out, as a release of over 10,000 cells does.
+
 ## Using the repository
 
 The tools are the installed `signoff` command (the project's sign-off; only

@@ -70,3 +70,7 @@ against = "mean"
 [[goal]]
 figure = "bench_block_cycles"
 max = 4700
+
+[[goal]]
+figure = "die_area_um2"
+max = 2411200

@@ -35,7 +35,7 @@ four-state-ci:
 	$(MAKE) --no-print-directory four-state-fails
 
 # the README's test command: what CI runs on every landing
-check: model cases-check bench-ci ci-flow early four-state-ci
+check: model cases-check bench-ci ci-flow early four-state-ci reset-domains reset-domains-fails
 	@echo "check: all passed"
 
 ci:

@@ -99,8 +99,10 @@ gap; the 2P read path has about 1 ns of setup slack to a pin register and the
      - medium
      - Every register read by the other domain is reset synchronously from
        its own synchronized reset
-     - No simulation shows it and sign-off does not judge reset-domain
-       crossings. The rule stands in the plan, and the RTL is read against it
+     - ``make reset-domains`` on the synthesized netlist: 138 ``clk`` and
+       105 ``aclk`` registers are read across, and none has an asynchronous
+       reset. No simulation shows the fault, and sign-off does not judge
+       reset domains
    * - 10
      - Ports are tied to the reset pin, not to the synchronized release
      - A frame word pushed in the first cycle after ``rst_n`` rises is

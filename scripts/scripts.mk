@@ -5,9 +5,13 @@ FLOW_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/lagcorr/base
 CHECK_BUILD = $(CURDIR)/build/checks
 INSERTION_RUN = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
   scripts/insertion_delay.tcl
+RESET_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RESET_CHECK = python3 scripts/reset_domains.py --liberty $(RESET_LIBERTY) --
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
-  insertion-delay-fails script-checks
+  insertion-delay-fails reset-domains reset-domains-fails script-checks
 
 # Flush every scan chain of the final netlist
 scan-shift:
@@ -63,6 +67,23 @@ insertion-delay-fails:
 	grep 'exceeds the limit of 0.500 ns' $(CHECK_BUILD)/insertion_delay_fails/run.log
 	@echo "insertion-delay-fails: failed as expected"
 
+# Registers read across clocks must have no asynchronous reset
+reset-domains:
+	mkdir -p $(CHECK_BUILD)/reset_domains
+	set -o pipefail; $(RESET_CHECK) $(FLOW_RESULTS)/1_2_yosys.v | tee $(CHECK_BUILD)/reset_domains/reset_domains.log
+
+# The netlist with STATUS.STOPPED reset from core_rst_n, which must fail
+reset-domains-fails:
+	mkdir -p $(CHECK_BUILD)/reset_domains_fails
+	python3 tests/cases/reset_domain_connect.py $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(CHECK_BUILD)/reset_domains_fails/connected.v
+	set -o pipefail; if $(RESET_CHECK) $(CHECK_BUILD)/reset_domains_fails/connected.v \
+	    | tee $(CHECK_BUILD)/reset_domains_fails/reset_domains.log; then \
+	  echo "reset-domains-fails: the connected reset passed"; exit 1; fi
+	grep -q '^reset_domains: OFFENDER u_pass_scheduler.sts_stopped ' \
+	  $(CHECK_BUILD)/reset_domains_fails/reset_domains.log
+	@echo "reset-domains-fails: failed as expected on u_pass_scheduler.sts_stopped"
+
 # Every check above, with its failing case
 script-checks: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
-  insertion-delay-fails
+  insertion-delay-fails reset-domains reset-domains-fails

@@ -256,10 +256,53 @@ high, and ``vis_data`` and ``vis_last`` hold while ``vis_valid`` is high and
 ``vis_ready`` is low.
 
 The emission reads the old totals of each pass during the pass's own
-accumulation, at most one word every two cycles, into a four-entry FIFO.
-When the FIFO cannot take the next read the global enable drops, and the
-whole processing side holds until it can. With ``vis_ready`` high, an
-emitting block takes exactly as long as a silent one.
+accumulation into a four-entry FIFO. A pass counts its cycles from 0 to 287,
+and the count advances only in cycles in which the global enable is high.
+Word ``k`` of a pass (0 to 127) is read in the cycle at count 6 + 2k. A word
+enters the FIFO at the second edge after the edge that ends its read cycle.
+It is presented on ``vis_data`` from the next edge at which ``vis_valid`` is
+low or the word on ``vis_data`` is transferred, but never from the edge at
+which it enters the FIFO. With ``vis_ready`` high, the words of a pass are
+transferred at every other edge, and an emitting block takes exactly as long
+as a silent one.
+
+A word is waiting from its read until it is presented on ``vis_data``, so at
+most five words of a frame are held at the output: four waiting and one on
+``vis_data``. The global enable of each cycle is set at the edge that starts
+it, from the cycle before. It is high when at most three words were waiting
+then, with a read made in that cycle counted and a word presented at the edge
+itself not taken off. The enable therefore drops after a read made while
+three words wait, and the whole processing side, the reads included, holds
+until it rises again. It rises at the edge after the first edge at which a
+new word is presented on ``vis_data``, counting the edge at which it fell.
+Every cycle with the enable low delays the rest of the block, and the start
+of a next block that is waiting, by exactly one cycle.
+
+For example, when ``vis_ready`` stays low in the middle of a pass, the FIFO
+fills and five words are held. If ``vis_ready`` is then high from edge ``r``
+on, the stream resumes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - At the ports
+     - Inside the block
+   * - ``r``
+     - First held word transferred, second presented
+     - Three words wait
+   * - ``r + 1``
+     - Second held word transferred
+     - The enable rises
+   * - ``r + 2`` to ``r + 4``
+     - Third to fifth held words transferred
+     - The next read is made in the cycle that ends at ``r + 3``
+   * - ``r + 5``, ``r + 6``
+     - ``vis_valid`` low
+     - That word enters the FIFO at ``r + 5`` and is presented at ``r + 6``
+   * - ``r + 7``
+     - Sixth word transferred, then one at every other edge
+     -
 
 Throughput
 ----------

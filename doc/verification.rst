@@ -11,19 +11,31 @@ interface description (*Interface of lagcorr*) and the plan
 Reference model
 ---------------
 
-The model is plain Python with no clock. It decodes the 2-bit samples, forms
-the 2,048 block partials in word order, and keeps the totals, the integration
-count, the run enable, the two sample buffers, the write-side states and every
-register. A block that has started stays running until the case that drives
+The model is plain Python and, apart from the stream's timing, has no clock.
+It decodes the 2-bit samples, forms the 2,048 block partials in word order,
+and keeps the totals, the integration count, the run enable, the two sample
+buffers, the write-side states and every register. A block that has started stays running until the case that drives
 the model says it has finished, so the model decides drops and discards at
 block granularity, in the order in which the bench makes the events happen.
+
+The stream's timing is the one part that runs cycle by cycle. It follows the
+emission rules of the interface description (*Interface of lagcorr*,
+Emission): the count of each pass, the emission reads, the four-entry FIFO,
+``vis_data`` and the global enable. Given ``vis_ready`` in every cycle of an
+emitting block, it gives ``vis_valid`` in every cycle and the number of
+cycles in which the block is frozen.
 
 Its self-check compares the model with values worked by hand, which are kept
 in ``tests/cases/model_checks.txt``. They include a block with every receiver
 at +3 (2,304 at lag 0 and 2,295 at lag 1), a masked receiver, a receiver that
-alternates between -3 and +1, and saturating adds at both limits. A second
+alternates between -3 and +1, and saturating adds at both limits. Two
+stalls of the stream are worked by hand as well. ``vis_ready`` low for 3
+cycles after word 100 of a frame gives three words at consecutive edges, then
+one edge without a word, and no freeze. Low for 500 cycles after word 600, it
+gives five words, two edges without a word, and 496 frozen cycles. A second
 file, ``tests/cases/model_checks_bad.txt``, holds the 2,298 that a cleared
-history read as +1 would give, and the self-check must reject it.
+history read as +1 would give, and the three edges without a word that a
+freeze ending one cycle late would give. The self-check must reject both.
 
 How a run works
 ---------------
@@ -39,7 +51,8 @@ Each run reads three files below ``tests/cases``, which
    * - ``NAME.ops.hex``
      - The operations of the run, one 128-bit word each: register writes and
        reads with the expected data and response, block pushes, waits,
-       resets and ``vis_ready`` patterns
+       resets, ``vis_ready`` patterns, and stalls with the expected
+       ``vis_valid``
    * - ``NAME.vis.hex``
      - Every frame that the run must see on the stream, in order
    * - ``blocks.hex``
@@ -49,19 +62,21 @@ A pusher and a stream consumer run beside the operations. The pusher sends a
 block as a burst, with a fixed gap, or at the input rate of 6.0 MS/s (4,907
 cycles a block), and can also raise ``smp_frame`` with every word of a long
 push. The consumer holds ``vis_ready`` high, low, high in every other cycle,
-or in random runs from a seeded generator of its own.
+or in random runs from a seeded generator of its own. For a placed stall it
+holds ``vis_ready`` low for a set number of cycles after a chosen word of a
+frame, then follows a set pattern for 32 cycles.
 
-The model has no notion of time, so a run places every register change and
-every push where its outcome does not depend on the exact cycle. That is at
-least 900 cycles from a block boundary, or just after the first word of a
-frame, when the buffer of the block before is already free. A run waits on
-the stream (the first word of a frame, or word 1,000) or polls
-``STATUS.IDLE`` before it depends on a block being done. The bench itself
-times the cases whose cycle the specification gives: transfers around the
-release of a reset, window accesses cut by ``rst_n``, ``STATUS`` read around
-a block start, and ``irq`` held through a clear. One ``rst_n`` is placed in
-the last unload of a block, about 20 cycles before the next block could
-emit.
+Apart from the stream's timing, the model has no notion of time, so a run
+places every register change and every push where its outcome does not
+depend on the exact cycle. That is at least 900 cycles from a block boundary,
+or just after the first word of a frame, when the buffer of the block before
+is already free. A run waits on the stream (the first word of a frame, or
+word 1,000) or polls ``STATUS.IDLE`` before it depends on a block being done.
+The bench itself times the cases whose cycle the specification gives:
+transfers around the release of a reset, window accesses cut by ``rst_n``,
+``STATUS`` read around a block start, and ``irq`` held through a clear. One
+``rst_n`` is placed in the last unload of a block, about 20 cycles before the
+next block could emit.
 
 Inputs change a tenth of a ``clk`` period after the rising edge, and the
 monitors and the operations read the outputs at the falling edge of ``clk``
@@ -75,6 +90,10 @@ The bench checks these rules in every run:
   at word 2,047 of a frame and nowhere else.
 * ``vis_data`` and ``vis_last`` hold, and ``vis_valid`` stays high, while
   ``vis_ready`` is low.
+* A placed stall starts in the cycle after its word is transferred. At each
+  of the 32 edges after the cycles with ``vis_ready`` low, ``vis_valid`` is
+  the model's, and the block that holds the stalls lasts 4,608 cycles plus
+  exactly the cycles that the model has it frozen.
 * ``vis_valid`` is low while ``rst_n`` is low. A core reset in the middle of
   a frame cuts it, and the next expected frame must then come whole.
 * Every register read returns the model's value and response. Unmapped
@@ -126,19 +145,21 @@ sign-off bench check on the current cases.
        of up to 16 cycles and later in runs of up to 3, so that the global
        enable freezes at many points of each pass's fill. A 3,000-cycle
        stall during which a block is pushed. Receivers 0 and 16 are masked.
-       A single 500-cycle stall, after which consecutive frames must start
-       4,608 to 5,172 cycles apart, because the processing side may hold
-       only while the FIFO cannot take a read. Then ``vis_ready`` high in
-       every other cycle, in each of its two phases, with frames exactly
-       4,608 cycles apart
+       Ten stalls placed on chosen words of one frame, with ``vis_ready``
+       low for 3 to 500 cycles and then in a set pattern for 32 cycles, one
+       of them near the end of a pass and one in the last pass of the block.
+       Each is compared with the model edge by edge, and the next frames
+       must start exactly 5,237 cycles (629 frozen) and then 4,608 cycles
+       apart. Then ``vis_ready`` high in every other cycle, in each of its
+       two phases, with frames exactly 4,608 cycles apart
      - 2
-     - 88,013
-     - 0.7
+     - 88,145
+     - 0.9
    * - ``stalls``, ``+seed=2``
      - The same with another random ``vis_ready`` pattern
      - 2
-     - 88,009
-     - 0.9
+     - 88,141
+     - 0.6
    * - ``integrations``
      - Blocks back to back at ``INT_LEN`` 2, 3, 2, 0 (acts as 1) and 3, with
        ``INT_LEN`` and ``RX_MASK`` written in the middle of the block before
@@ -150,7 +171,7 @@ sign-off bench check on the current cases.
        integration, then two blocks at the input rate that complete it
      - 1, 2, 3
      - 61,455
-     - 0.7
+     - 0.5
    * - ``errors``
      - Overrun (a third burst with both buffers full is dropped), a missing
        frame start after a dropped and after a stored block, a short block,
@@ -160,7 +181,7 @@ sign-off bench check on the current cases.
        of a block whose frame start came before it
      - 2, 17
      - 45,229
-     - 0.6
+     - 0.4
    * - ``saturation``
      - ``INT_LEN`` 3. After the first block, 384 totals over all four lanes
        are preloaded through the window near +2^31-1 and -2^31, with byte
@@ -170,7 +191,7 @@ sign-off bench check on the current cases.
        which overwrites clamped totals, must not set ``SAT`` again
      - 2
      - 25,617
-     - 0.3
+     - 0.2
    * - ``resets``
      - ``rst_n`` alone at word 1,000 of a frame while a block arrives at the
        input rate, after a ``RESTART``, and the next frames must be whole.
@@ -221,7 +242,7 @@ sign-off bench check on the current cases.
        and emit as usual
      - 2
      - 145,823
-     - 1.4
+     - 1.1
 
 Running the bench
 -----------------
@@ -258,8 +279,8 @@ These make targets serve the model and the cases:
    * - Target
      - What it does
    * - ``make model``
-     - Runs the model's self-check, then checks that the wrong value in
-       ``tests/cases/model_checks_bad.txt`` is rejected
+     - Runs the model's self-check, then checks that the wrong values in
+       ``tests/cases/model_checks_bad.txt`` are rejected
    * - ``make cases``
      - Writes the cases into ``tests/cases`` from the model
    * - ``make cases-check``
@@ -269,8 +290,9 @@ These make targets serve the model and the cases:
      - Builds the bench under Verilator in ``build/verif/sim`` with the kit's
        SRAM models and ``sg13g2_slgcp_1``, and runs one run, for debugging
    * - ``make sim-bad``
-     - Runs the workload against a copy of the cases with one wrong word, and
-       checks that the bench fails
+     - Runs the workload against a copy of the cases with one wrong word,
+       and the stalls run with one wrong ``vis_valid`` level after its first
+       placed stall, and checks that the bench fails both
 
 The bench also runs under Icarus Verilog (``iverilog -g2012 -DFUNCTIONAL``),
 at about a fortieth of Verilator's speed.
@@ -278,7 +300,7 @@ at about a fortieth of Verilator's speed.
 Results
 -------
 
-All nine runs pass on the RTL. Together they take 6.9 s of simulation under
+All nine runs pass on the RTL. Together they take 6.1 s of simulation under
 the sign-off command, against a budget of 40 s. Coverage and the first draw
 of mutants come from ``signoff run signoff/lagcorr.toml --only
 mutants,coverage``, and the second draw from the same command with
@@ -306,7 +328,7 @@ mutants,coverage``, and the second draw from the same command with
      - 19 of 20
      - 14 of 20
    * - Mutants caught, all modules, ``--seed 2``
-     - 29 of 30
+     - 30 of 30
      - 26 of 30
    * - Mutants caught, control logic, ``--seed 2``
      - 19 of 20
@@ -328,18 +350,69 @@ The uncovered line is the default arm of a case in ``axi_regs``
        and in the last unload of a block, followed by new blocks, changes
        nothing at the ports
    * - ``--seed 2``
-     - ``en & emit_read`` stuck at 1 in the booking of emission reads
-     - It makes each freeze about one cycle longer than the FIFO needs. The
-       specification gives the FIFO size and the read counts but not the
-       cycle in which the enable rises again, so the length of a hold is
-       checked only to within a few cycles (a 500-cycle stall may add at
-       most 564). A consumer ready in every other cycle, which allows no
-       freeze at all, shows none
-   * - ``--seed 2``
      - The replay pass of ``sample_buffer`` advances under a frozen enable
      - The enable drops only before an emission read (counts 6 to 260 of a
        pass), and the stalls runs freeze it at many of these counts in every
        pass without a change at the ports. No other count can be frozen
+
+The mutant of the second draw that holds ``en & emit_read`` at 1 in the
+booking of emission reads lets a read go ahead only while at most two words
+wait, one fewer than the interface description allows. A long stall then
+holds four words at the output instead of five, and the block stays frozen
+longer. The mutant survived while the specification left open the cycle in
+which a freeze ends. The interface description now gives that cycle, and the
+placed stalls of the stalls run catch the mutant at the first stall.
+
+Reset domains
+-------------
+
+A reset of one domain must never reach a register that the other domain reads
+(finding 9), and no zero-delay simulation can show a miss. ``make
+reset-domains`` checks the rule on the synthesized netlist with
+``scripts/reset_domains.py``. Pin directions, flop functions and clock-gate
+pins come from the kit's slow-corner Liberty files of the standard cells and
+of both SRAM macros.
+
+The check traces the clock pin of every flop, clock gate and SRAM port back to
+``clk`` or ``aclk`` through buffers, inverters and clock gates. It then walks
+back through logic from the data and enable inputs of each clock's registers.
+A register whose output reaches an input of the other clock without passing
+another register is read across. Its asynchronous reset and set pins must be
+tied to their inactive level, which for the kit's flops means ``RESET_B``
+tied high.
+
+No register is exempt by name. The reset synchronizers and the core's copies
+of the command pulses (``restart_seen`` and the others) are reset
+asynchronously from their own domain, which is allowed, and pass because
+their outputs stay in that domain. A register that takes a crossing is judged only by what it
+drives. The SRAM macros have no reset pin. The check fails on a netlist line
+that it cannot parse, a cell or pin that no Liberty file holds, a register
+whose clock does not trace to a clock port, a missing file, and a netlist in
+which nothing is read across in one of the two directions. ``make
+reset-domains-fails`` writes a copy of the netlist in which the
+``STATUS.STOPPED`` flop takes ``core_rst_n`` on ``RESET_B``, and requires the
+check to fail on that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make reset-domains``
+     - Passes in 3.4 s. ``clk`` has 3,360 flops, 166 of them reset
+       asynchronously, 66 clock gates and 6 macros, and ``aclk`` has 176
+       flops, 2 of them reset asynchronously. 138 ``clk`` flops are read by
+       ``aclk`` (status, interrupt status, counts and window read data) and
+       105 ``aclk`` flops by ``clk`` (configuration, window address, data
+       and strobes, and command pulses). Every one has ``RESET_B`` tied high
+   * - ``make reset-domains-fails``
+     - Fails as required, naming ``u_pass_scheduler.sts_stopped`` with a path
+       to ``u_axi_regs.rdata[3]`` and ``core_rst_n`` as its reset, which
+       comes from ``rst_n``, ``test_mode`` and
+       ``u_rst_sync_clk.second_stage``
+
+Only the synthesized netlist is checked. The netlists after scan insertion and
+after the ECO are not.
 
 Readings of the specification
 -----------------------------
@@ -363,10 +436,6 @@ the bench takes this reading:
   the lanes across a core reset.
 * ``STATUS`` reads ``IDLE`` alone while ``rst_n`` is asserted, which is its
   value after a core reset.
-* With ``vis_ready`` high in every other cycle, the consumer takes each word
-  at most two edges after it enters the FIFO. The FIFO then holds at most two
-  words with one read in flight, so it can always take the next read and the
-  enable never drops.
 * Whether a window write that ``aresetn`` abandons reaches the lane is open,
   so ``STATUS.COMPLETE`` is not compared after it.
 * Pushes without a frame start right after a core reset set no ``FRAME``,
@@ -386,8 +455,8 @@ What is not covered
   is not driven, because the specification gives ``ARREADY`` low while the
   slave holds half a write.
 * Finding 9 (an asynchronous reset of one domain reaching the other) shows in
-  no zero-delay simulation. The specification states the rule, and the RTL is
-  read against it.
+  no zero-delay simulation. It is covered by the structural check of the
+  synthesized netlist under Reset domains.
 * No freeze stops the count while partials are selected for the unload
   (counts 261 to 287, and 0 to 4 of the next pass). The enable drops only
   before an emission read, and these are made at counts 6 to 260, so no run

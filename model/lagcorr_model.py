@@ -415,6 +415,98 @@ class Lagcorr:
         return SLVERR
 
 
+# emission timing
+PASS_CYCLES = 288
+PASSES = 16
+FIRST_READ = 6
+LAST_READ = 260
+FIFO_WORDS = 4
+READ_TO_FIFO = 2
+
+
+# the stream of one emitting block, a cycle at a time from the first cycle of its pass 0
+class Emission:
+
+    def __init__(self):
+        self.pass_number = 0
+        self.count = 0
+        self.running = True
+        self.enable = True
+        self.flight = [False] * READ_TO_FIFO
+        self.waiting = 0
+        self.fifo = 0
+        self.valid = False
+        self.transferred = 0
+        self.frozen = 0
+
+    def read_due(self):
+        return FIRST_READ <= self.count <= LAST_READ and self.count % 2 == 0
+
+    # one cycle with vis_ready at the given level; True when a word is transferred at its closing edge
+    def step(self, ready):
+        transfer = self.valid and ready
+        move = self.fifo > 0 and (not self.valid or ready)
+        read = self.running and self.enable and self.read_due()
+
+        # count this cycle's read, but not the word that leaves for vis_data at the same edge
+        next_enable = not self.running or self.waiting + read < FIFO_WORDS
+
+        arriving = self.flight[-1]
+        self.flight = [read] + self.flight[:-1]
+        self.fifo += arriving - move
+        if self.fifo > FIFO_WORDS:
+            raise ModelError("the emission FIFO holds %d words" % self.fifo)
+        self.waiting += read - move
+        self.valid = move or (self.valid and not ready)
+        self.transferred += transfer
+
+        if self.running and not self.enable:
+            self.frozen += 1
+        elif self.running:
+            self.count += 1
+            if self.count == PASS_CYCLES:
+                self.count = 0
+                self.pass_number += 1
+                self.running = self.pass_number < PASSES
+        self.enable = next_enable
+        return transfer
+
+
+STALL_SPACING = 8
+
+
+# vis_ready held high except for stalls (word, low cycles, pattern), each from the cycle after its word is
+# transferred; gives vis_valid in every cycle of each stall, and the cycles that the block stays frozen
+def stream_with_stalls(stalls, pattern_cycles=32):
+    emission = Emission()
+    pending = list(stalls)
+    levels = []
+    traces = []
+    quiet = STALL_SPACING
+    while emission.running or emission.waiting or emission.valid:
+        stalled = bool(levels)
+        ready = levels.pop(0) if stalled else True
+        valid = emission.valid
+        running = emission.running
+        transfer = emission.step(ready)
+        quiet = 0 if stalled else quiet + 1
+        if stalled:
+            traces[-1].append(valid)
+        if running and not emission.running and (emission.waiting or emission.valid):
+            raise ModelError("words of the frame still wait when the block ends")
+        if transfer and pending and emission.transferred - 1 == pending[0][0]:
+            word, low, pattern = pending.pop(0)
+
+            # the bench arms one stall at a time, so leave it a few cycles between them
+            if levels or quiet < STALL_SPACING:
+                raise ModelError("the stall at word %d comes too soon after the one before" % word)
+            levels = [False] * low + [bool((pattern >> bit) & 1) for bit in range(pattern_cycles)]
+            traces.append([])
+    if pending or levels:
+        raise ModelError("the block ends before its stalls")
+    return traces, emission.frozen
+
+
 # self-check patterns
 def pattern(name):
     if name == "plus3":
@@ -460,6 +552,15 @@ def check_file(path):
             expected = (int(fields[3]), int(fields[4]))
             seen = (result, int(flag))
             label = "%d + %d" % (start, partial)
+        elif fields[0] == "resume":
+            word, low = int(fields[1]), int(fields[2])
+            expected = tuple(int(value) for value in fields[3:6])
+            traces, frozen = stream_with_stalls([(word, low, 0xFFFFFFFF)])
+            after = traces[0][low:]
+            held = after.index(False)
+            gap = after[held:].index(True)
+            seen = (held, gap, frozen)
+            label = "%d-cycle stall after word %d (words held, edges without a word, cycles frozen)" % (low, word)
         else:
             raise ModelError("%s: unknown check %s" % (where, fields[0]))
         checks += 1

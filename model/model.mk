@@ -19,7 +19,7 @@ model:
 		echo "model: the self-check accepted tests/cases/model_checks_bad.txt"; exit 1; \
 	fi
 	@grep "^FAIL" $(VERIF_DIR)/model_bad.log
-	@echo "model: the wrong value was rejected"
+	@echo "model: the wrong values were rejected"
 
 cases:
 	$(PYTHON) tests/cases/generate.py
@@ -46,7 +46,7 @@ $(SIM_DIR)/lagcorr_tb: tb/lagcorr_tb.sv $(wildcard rtl/*.v)
 sim: $(SIM_DIR)/lagcorr_tb
 	$(SIM_DIR)/lagcorr_tb +test=$(TEST) +period_ns=8.696
 
-# the bench must reject one wrong expected word of the workload
+# the bench must reject one wrong expected word of the workload, and one wrong vis_valid level after a placed stall
 sim-bad: $(SIM_DIR)/lagcorr_tb
 	rm -rf $(VERIF_DIR)/bad
 	mkdir -p $(VERIF_DIR)/bad/tests
@@ -59,3 +59,11 @@ sim-bad: $(SIM_DIR)/lagcorr_tb
 	@grep "^ERROR" $(VERIF_DIR)/bad/run.log | head -3
 	@tail -n 20 $(VERIF_DIR)/bad/run.log | grep -q "^BENCH FAIL" || (echo "sim-bad: the bench passed a wrong frame word"; exit 1)
 	@echo "sim-bad: the wrong frame word was rejected"
+	$(PYTHON) -c "import re, sys; p = sys.argv[1]; t = open(p).read(); \
+		m = re.search(r'^35[0-9a-f]{30}$$', t, re.M); \
+		open(p, 'w').write(t[:m.end() - 1] + '%x' % (int(t[m.end() - 1], 16) ^ 1) + t[m.end():])" \
+		$(VERIF_DIR)/bad/tests/cases/stalls.ops.hex
+	cd $(VERIF_DIR)/bad && $(CURDIR)/$(SIM_DIR)/lagcorr_tb +test=stalls +period_ns=8.696 > stall.log 2>&1 || true
+	@grep "^ERROR" $(VERIF_DIR)/bad/stall.log | head -3
+	@tail -n 20 $(VERIF_DIR)/bad/stall.log | grep -q "^BENCH FAIL" || (echo "sim-bad: the bench passed a wrong stall pattern"; exit 1)
+	@echo "sim-bad: the wrong stall pattern was rejected"

@@ -34,6 +34,7 @@ module lagcorr_tb;
   localparam logic [7:0] OP_FRAMES = 8'h32;
   localparam logic [7:0] OP_FRAMES_TOTAL = 8'h33;
   localparam logic [7:0] OP_MEASURE = 8'h34;
+  localparam logic [7:0] OP_STALL = 8'h35;
   localparam logic [7:0] OP_CORE_RESET = 8'h40;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h41;
   localparam logic [7:0] OP_AXI_RESET = 8'h42;
@@ -308,6 +309,7 @@ module lagcorr_tb;
   int ready_run = 0;
   int ready_longest = 0;
   bit ready_level = 1'b1;
+  bit stall_level = 1'b1;
   logic [31:0] ready_state = 32'h1;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -336,6 +338,9 @@ module lagcorr_tb;
         vis_ready = ready_level;
       end else if (ready_mode == 3) begin
         vis_ready = (cycle % 2) == ready_percent;
+      end else if (ready_mode == 4) begin
+        stall_drive(stall_level);
+        vis_ready = stall_level;
       end else begin
         vis_ready = (ready_mode == 0);
       end
@@ -416,6 +421,51 @@ module lagcorr_tb;
     prior_data <= port_vis_data;
     prior_reset <= (port_rst_n !== 1'b1);
   end
+
+  // stall placed after one word of a frame, with vis_valid compared edge by edge afterwards
+  int stall_frame = 0;
+  int stall_word = 0;
+  int stall_low = 0;
+  int stall_step = -1;
+  logic [31:0] stall_pattern = 32'd0;
+  logic [31:0] stall_expected = 32'd0;
+  logic [31:0] stall_seen = 32'd0;
+
+  task automatic stall_drive(output bit level);
+    level = 1'b1;
+
+    // start in the cycle after the word is transferred
+    if (stall_step < 0) begin
+      if (frame_index > stall_frame || (frame_index == stall_frame && word_index > stall_word + 1)) begin
+        fail($sformatf("the stall after word %0d of frame %0d was armed too late", stall_word, stall_frame));
+        ready_mode = 0;
+        return;
+      end
+      if (frame_index != stall_frame || word_index != stall_word + 1)
+        return;
+      stall_step = 0;
+    end
+
+    // record vis_valid at the edge that closed the previous cycle
+    if (stall_step > stall_low)
+      stall_seen[stall_step - stall_low - 1] = port_vis_valid;
+    if (stall_step == stall_low + 32) begin
+      if (stall_seen !== stall_expected)
+        fail($sformatf("vis_valid after the %0d-cycle stall at word %0d of frame %0d was %b, expected %b (first edge on the right)",
+                       stall_low, stall_word, stall_frame, stall_seen, stall_expected));
+      else
+        $display("[%0d] %s: %0d-cycle stall after word %0d of frame %0d resumed as expected", cycle, test_name,
+                 stall_low, stall_word, stall_frame);
+      stall_step = -1;
+      ready_mode = 0;
+      return;
+    end
+    if (stall_step >= stall_low)
+      level = stall_pattern[stall_step - stall_low];
+    else
+      level = 1'b0;
+    stall_step++;
+  endtask
 
   // AXI4-Lite monitor
   int aw_count = 0;
@@ -1262,7 +1312,19 @@ module lagcorr_tb;
           report_figure = flags[0];
           interval_min = x;
           interval_limit = y;
-          last_first = -1;
+          if (!flags[1])
+            last_first = -1;
+        end
+        OP_STALL: begin
+          while (ready_mode == 4)
+            clk_step();
+          stall_frame = a;
+          stall_word = x[15:0];
+          stall_low = x[31:16];
+          stall_pattern = y;
+          stall_expected = z;
+          stall_step = -1;
+          ready_mode = 4;
         end
         OP_CORE_RESET: begin
           if (flags[0] || flags[4]) begin

@@ -38,6 +38,7 @@ WAIT_WORD = 0x31
 FRAMES = 0x32
 FRAMES_TOTAL = 0x33
 MEASURE = 0x34
+STALL = 0x35
 CORE_RESET = 0x40
 CORE_RELEASE = 0x41
 AXI_RESET = 0x42
@@ -234,8 +235,13 @@ class Scenario:
     def frames(self):
         self.emit(FRAMES, x=len(self.model.frames))
 
-    def measure(self, shortest=BLOCK_TIME, longest=BLOCK_TIME, figure=False):
-        self.emit(MEASURE, flags=int(figure), x=shortest, y=longest)
+    def measure(self, shortest=BLOCK_TIME, longest=BLOCK_TIME, figure=False, keep=False):
+        self.emit(MEASURE, flags=int(figure) | (2 if keep else 0), x=shortest, y=longest)
+
+    # vis_ready low for some cycles after a word of a frame, then a 32-cycle pattern, with vis_valid from the model
+    def stall(self, frame, word, low, pattern, trace):
+        expected = sum(int(valid) << bit for bit, valid in enumerate(trace[low:]))
+        self.emit(STALL, a=frame, x=(low << 16) | word, y=pattern, z=expected)
 
     # processing
     def finish(self, count=1):
@@ -347,6 +353,21 @@ def workload(library):
     return scenario
 
 
+# word, cycles with vis_ready low, then vis_ready for 32 cycles (bit 0 first)
+PLACED_STALLS = [
+    (100, 30, 0xFFFFFFFF),
+    (300, 4, 0xFFFFFFFF),
+    (420, 12, 0x5555FFFF),
+    (600, 500, 0xFFFFFFFF),
+    (700, 7, 0xF0F0F0F0),
+    (800, 20, 0xCCCCCCCC),
+    (886, 40, 0xFFFFFFFF),
+    (1100, 3, 0x924924FF),
+    (1300, 10, 0x1111FFFF),
+    (2040, 24, 0xFFFFFFFF),
+]
+
+
 def stalls(library):
     scenario = Scenario("stalls", library, 200000)
     blocks = [library.random(20 + index) for index in range(15)]
@@ -378,19 +399,20 @@ def stalls(library):
     scenario.settle(12 * BLOCK_TIME)
     scenario.check_registers()
 
-    # one 500-cycle stall may lengthen its block by the stall and no more
-    scenario.note("single stall")
+    # stalls on chosen words of one frame, each followed edge by edge; its block grows by exactly the frozen cycles
+    scenario.note("placed stalls")
     scenario.ready(READY_HIGH)
     first = len(scenario.model.frames)
-    scenario.measure(BLOCK_TIME, BLOCK_TIME + 500 + 64)
+    traces, frozen = lm.stream_with_stalls(PLACED_STALLS)
+    scenario.measure(BLOCK_TIME + frozen, BLOCK_TIME + frozen)
     scenario.push(blocks[7])
     scenario.push(blocks[8])
-    scenario.wait_word(first, 600)
-    scenario.ready(READY_LOW)
-    scenario.wait(500)
-    scenario.ready(READY_HIGH)
+    for (word, low, pattern), trace in zip(PLACED_STALLS, traces):
+        scenario.stall(first, word, low, pattern, trace)
     for frame in (first + 1, first + 2):
         scenario.wait_word(frame, 0)
+        if frame == first + 1:
+            scenario.measure(keep=True)
         scenario.finish()
         scenario.push(blocks[frame - first + 8])
     scenario.settle()

@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/lagcorr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help bench bench-ci early four-state-ci check ci signoff signoff-run picture clean
+.PHONY: help bench bench-ci early four-state-ci check ci signoff signoff-run drc-full picture clean
 
 help:
 	@echo "targets: model cases bench ci-flow ci signoff views clean (and the flow stages in flow/flow.mk)"
@@ -56,6 +56,16 @@ signoff-run:
 	$(MAKE) --no-print-directory script-checks FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views views-fails FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules too, once on the release database. They run on
+# one core for over half an hour, so the sign-off configuration leaves them out.
+DRC_FULL = build/drc_full
+
+drc-full:
+	mkdir -p $(DRC_FULL)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_FULL)/lagcorr.toml
+	grep -qx 'extra_rules = true' $(DRC_FULL)/lagcorr.toml
+	signoff run $(DRC_FULL)/lagcorr.toml -j 4 -D flow_variant=$(RELEASE_VARIANT) --only drc --out $(SIGNOFF_OUT)/drc_full
 
 clean:
 	rm -rf build/*

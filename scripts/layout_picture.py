@@ -1,23 +1,53 @@
-# Render the final GDS to a small PNG for the README
+# Layout picture for the README
 # Run as: klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG
 
 import pya
 
-layer_props = "$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyp"
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+
+# Draw each macro and each logic cell as one box, and each signal pin as a
+# marker large enough to read at the picture's size, in a layout of their
+# own. The power grid, the fill and the cells' insides stay out.
+picture = pya.Layout()
+picture.dbu = layout.dbu
+outline = picture.create_cell(top.name)
+macros = picture.layer(200, 0)
+cells = picture.layer(202, 0)
+pins = picture.layer(201, 0)
+frame = picture.layer(203, 0)
+outline.shapes(frame).insert(top.bbox())
+for inst in top.each_inst():
+    name = layout.cell(inst.cell_index).name
+    if name.startswith("RM_"):
+        outline.shapes(macros).insert(inst.bbox())
+    elif not name.startswith(("sg13g2_fill", "sg13g2_decap")):
+        outline.shapes(cells).insert(inst.bbox())
+
+marker = int(6.0 / layout.dbu)
+for pin_layer in ((10, 2), (30, 2)):
+    for shape in top.shapes(layout.layer(*pin_layer)).each():
+        outline.shapes(pins).insert(shape.bbox().enlarged(marker, marker))
 
 view = pya.LayoutView()
-view.load_layout(gds, 0)
-view.load_layer_props(layer_props.replace("$FLOW_HOME", __import__("os").environ["FLOW_HOME"]))
-view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+index = view.create_layout(True)
+view.cellview(index).layout().assign(picture)
+view.cellview(index).set_cell_name(top.name)
+view.max_hier()
 
-# Hide fill and the densest lower layers so that macros, straps and channels read
-for props in view.each_layer():
-    name = props.source
-    if any(name.startswith(prefix) for prefix in ("1/", "5/", "6/", "8/0", "31/")):
-        props.visible = False
+# Show the die outline, the cells, the macros and the pins
+for source, fill, edge, pattern in (("203/0", "#ffffff", "#404040", 1), ("202/0", "#7f93b5", "#7f93b5", 0),
+                                    ("200/0", "#f2c46d", "#9a6a10", 0), ("201/0", "#d11f1f", "#d11f1f", 0)):
+    props = pya.LayerPropertiesNode()
+    props.source = source
+    props.fill_color = int(fill[1:], 16)
+    props.frame_color = int(edge[1:], 16)
+    props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
 
 view.zoom_fit()
 view.save_image(png, 800, 660)

@@ -194,23 +194,27 @@ if {$step eq "timing"} {
   read_spef $views/lagcorr_$corner.spef
   puts "views: lagcorr_$corner.spef written, capacitance x $capacitance_scale"
 
-  # Read the constraints in functional mode without a driver on the clock
-  # ports. write_timing_model would add that driver's delay to every arc,
-  # and the chip times its own clock driver.
+  # Read the constraints in functional mode, then the parasitics again,
+  # because a load set after them is otherwise timed wrongly
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {
-    set ports [lmap port [lindex $args end] {
-      if {[get_name $port] in {clk aclk}} { continue } else { set port }
-    }]
-    if {[llength $ports] > 0} {
-      sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  source constraints/lagcorr.sdc
+  read_spef $views/lagcorr_$corner.spef
+
+  # Replace the driver of each input by the transition that it gives at the
+  # port, and leave the clock ports a sharp edge. write_timing_model would
+  # count a driver's delay into every arc, and the chip times its own
+  # drivers. OpenSTA has no command that removes a driving cell, so its
+  # command is given no cell.
+  foreach port [all_inputs] {
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    if {[get_name $port] ni {clk aclk}} {
+      set_input_transition -rise $rise $port
+      set_input_transition -fall $fall $port
     }
   }
-  source constraints/lagcorr.sdc
-  rename set_driving_cell ""
-  rename sdc_set_driving_cell set_driving_cell
 
   write_timing_model -library_name lagcorr_$corner -cell_name lagcorr $views/lagcorr_$corner.lib
   puts "views: lagcorr_$corner.lib written"

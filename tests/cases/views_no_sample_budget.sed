@@ -1,0 +1,2 @@
+# Standalone constraints that lost the sample input's budget
+/smp_valid smp_frame smp_data/d

@@ -46,13 +46,19 @@ RELEASE_VARIANT := base_eco
 
 signoff:
 	rm -rf build/flow build/signoff build/checks build/views
+	@echo "signoff: flow from $$(date -u +%T)"
 	$(MAKE) final
+	@echo "signoff: ECO from $$(date -u +%T)"
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=$(RELEASE_VARIANT)
+	@echo "signoff: sign-off and own checks from $$(date -u +%T)"
 	$(MAKE) signoff-run
+	@echo "signoff: done at $$(date -u +%T)"
 
+# RECORD=1 writes the run's figures to runs/signoff.csv
 signoff-run:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D flow_variant=$(RELEASE_VARIANT) --out $(SIGNOFF_OUT)/lagcorr || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D flow_variant=$(RELEASE_VARIANT) --out $(SIGNOFF_OUT)/lagcorr \
+	  $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory script-checks FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views views-fails FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	exit $$status

@@ -53,7 +53,7 @@ export PDN_TCL = $(PROJECT_HOME)/flow/pdn.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/post_global_place.tcl
-export POST_RESIZE_TCL = $(PROJECT_HOME)/flow/connect_supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_HOME)/flow/post_resize.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100
@@ -67,6 +67,7 @@ export CAP_MARGIN = 30
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export CTS_LEAF_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/post_cts.tcl
 

@@ -52,6 +52,12 @@ eco:
 	  ECO_PARASITICS_AFTER=$(ECO_OBJECTS)/parasitics_after 2>&1 | grep --line-buffered -E '^(eco|\[ERROR|Error)' || \
 	  { echo "eco: FAIL, see $(ECO_LOGS)/6_eco.log"; exit 1; }
 
+# Take the stored global routes from the wires, for the next round
+	@$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_guides.tcl RUN_LOG_NAME_STEM=6_eco_guides 2>&1 | \
+	  grep --line-buffered -E '^(eco|\[ERROR|Error)'; test -s $(ECO_LOGS)/6_eco_guides.log && \
+	  grep -q "^eco: every net's stored global route reaches all of its pins" $(ECO_LOGS)/6_eco_guides.log || \
+	  { echo "eco: FAIL, see $(ECO_LOGS)/6_eco_guides.log"; exit 1; }
+
 # Finish as the flow does: 6_final.odb, .def, .v and .spef, then the GDS
 	@echo "eco: final report and GDS"
 	@$(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_eco_finish.log 2>&1 || \

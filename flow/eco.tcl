@@ -74,6 +74,8 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+source $::env(PROJECT_HOME)/flow/eco_stale.tcl
+
 # Remove the fillers, then record every cell and the pins of every net
 remove_fillers
 set placed [dict create]
@@ -83,6 +85,11 @@ foreach inst [$block getInsts] {
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
+}
+
+set stale [stale_guides]
+if {[llength $stale] > 0} {
+  error "eco: [llength $stale] nets of the source database have a global route that misses a pin: [lrange $stale 0 9]"
 }
 
 # Route changes incrementally with the flow's global routing reserve
@@ -105,24 +112,39 @@ puts "eco: repairing slew, capacitance and fanout"
 repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
 report_violations "after repair_design"
 
-# Buffer each SRAM input that is still over its slew limit. Its driver is at
-# its largest size, or is slowed by its own input ramp, which repair_design
-# does not repair while that ramp is within the cells' limit.
-set buffered {}
-foreach corner {slow fast} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes $corner
-  set report [sta::redirect_string_end]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $report] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || $name in $buffered} continue
+# Buffer each SRAM input whose slew is over 70% of its limit at either
+# corner. Its driver is at its largest size, or is slowed by its own input
+# ramp, which repair_design leaves alone while that ramp is within the cells'
+# limit. Sign-off's extraction read one such pin 10% over the slew that this
+# session estimated, and the typical corner's limit (0.476 ns) is 80% of the
+# slow one's.
+set sram_margin 0.7
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] < 2} continue
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
+    set worst 0.0
+    foreach corner {slow fast} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -net [get_nets -of_objects $pin] -scenes $corner -max_count 1000 -digits 3
+      foreach line [split [sta::redirect_string_end] "\n"] {
+        lassign [regexp -all -inline {\S+} $line] word limit slew
+        if {$word eq $name && [string is double -strict $limit] && $limit > 0} {
+          set worst [expr {max($worst, $slew / $limit)}]
+        }
+      }
+    }
+    if {$worst <= $sram_margin} continue
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
       -buffer_name eco_sram_buffer -net_name eco_sram_net
-    lappend buffered $name
-    puts "eco: buffered $name at the $corner corner"
+    puts [format "eco: buffered %s at %.0f%% of its slew limit" $name [expr {100 * $worst}]]
   }
 }
 
@@ -190,15 +212,52 @@ detailed_route {*}$route_args
 
 # Repair antennas on the rerouted nets and route again. The margin of 20%
 # saves a round, because each round is a detailed route of the whole block.
+# The nets that take a diode lose their wires and are routed globally again.
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
+  set antenna_pins [dict create]
+  foreach net [$block getNets] {
+    dict set antenna_pins [$net getName] [llength [$net getITerms]]
+  }
+  global_route -start_incremental
   repair_antennas -ratio_margin 20
-  puts "eco: detailed routing after antenna repair"
+  set diode_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $antenna_pins [$net getName]] &&
+        [dict get $antenna_pins [$net getName]] == [llength [$net getITerms]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr diode_nets
+  }
+  global_route -end_incremental
+  puts "eco: detailed routing after antenna repair on $diode_nets nets"
   detailed_route {*}$route_args
   incr rounds
 }
 if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
+}
+
+# Report the nets whose stored global route misses a pin. The repairs
+# estimate their nets through the incremental router as they go, and a net
+# that is routed then and has a pin moved across a routing cell later is
+# not stored again. Its detailed route is right, and the stored routes are
+# taken from the wires in a session of their own after this one.
+set stale [stale_guides]
+puts "eco: [llength $stale] nets whose stored global route misses a pin: [lrange $stale 0 9]"
+
+# Count the new cells by kind
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]]} continue
+  regsub {_?[0-9]+$} [$inst getName] {} kind
+  dict incr added "$kind [[$inst getMaster] getName]"
+}
+dict for {kind count} $added {
+  puts "eco: added $count $kind"
 }
 
 # Fill and connect the supplies

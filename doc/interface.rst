@@ -106,8 +106,8 @@ and the scan controls.
      - out
      - 1
      - ``aclk``
-     - Level interrupt, the OR of the enabled ``IRQ_STATUS`` bits, from a
-       register
+     - Level interrupt, the OR of the enabled ``IRQ_STATUS`` bits,
+       registered at each ``aclk`` edge
    * - ``scan_en``
      - in
      - 1
@@ -204,9 +204,10 @@ end of an integration), every stored block that has not started is
 discarded, every push is ignored, frame starts included, and the write side
 then waits for a frame start.
 Nothing in this case sets a flag or a count, and the pushes that follow
-before the next frame start are ignored without a frame error. A new
-integration therefore uses only blocks whose frame start came after
-``CTRL.RUN`` was set.
+before the next frame start are ignored without a frame error. The same holds
+after a core reset. A new integration therefore uses only blocks whose frame
+start came after ``CTRL.RUN`` was set. A push at edge ``t`` is taken or
+ignored by the run enable that the core sees at edge ``t + 1``.
 
 Blocks are processed in the order they were completed. A dropped block,
 and a discarded one, does not count towards ``INT_LEN``.
@@ -220,23 +221,31 @@ Processing
 A stored block starts when the run enable is on and the previous block has
 reached the last cycle of its last pass, 32 cycles after its last buffer read.
 An earlier start would bring word 0 to the accumulators before the unload has
-taken the last partials. A frame start at the edge where a buffer is freed
-still finds no free buffer. A block takes 4,608 cycles (16 passes of 288)
-from its start to the start of the next one when the next is waiting. The
-first block of an integration, counted from a core reset, a ``RESTART`` or
-the end of the previous integration, overwrites the totals. Every later block
-adds to them. ``INT_LEN`` and ``RX_MASK`` are taken when the first block of
-an integration starts, and hold for the whole integration.
+taken the last partials. When no block is running, a block whose word 255 is
+pushed at edge ``t`` starts at edge ``t + 2``. A block takes 4,608 cycles
+(16 passes of 288) from its start to the start of the next one when the next
+is waiting.
+
+For a block that starts at edge ``s`` and is never frozen, the last buffer
+read ends at edge ``s + 4,576``, the next block can start at ``s + 4,608``,
+and the last total is written at ``s + 4,616``. The buffer is free from the
+edge that ends its last read, so a frame start pushed at that edge or later
+can take it, and one pushed earlier finds no free buffer.
+
+The first block of an integration, counted from a core reset, a ``RESTART``
+or the end of the previous integration, overwrites the totals. Every later
+block adds to them. ``INT_LEN`` and ``RX_MASK`` are taken when the first
+block of an integration starts, and hold for the whole integration.
 
 An integration ends when its ``INT_LEN``-th block has written its last total.
 Then ``IRQ_STATUS.DONE`` is set, the integration count adds 1, and the lanes
 hold a completed integration. ``STATUS.COMPLETE`` shows this until a block
 that emits the integration starts, or a window write. When that block starts
 before the last total is written, as it does with blocks back to back,
-``COMPLETE`` is not set at all. If ``CTRL.STOP_AT_END`` is
-1 when the last block of an integration issues its last buffer read, no
-further block starts. The core sets ``STATUS.STOPPED``, and ``CTRL.RUN``
-reads 0 from the second ``aclk`` edge after that.
+``COMPLETE`` is not set at all. If ``CTRL.STOP_AT_END`` is 1 when the last
+block of an integration issues its last buffer read, no further block starts.
+The core sets ``STATUS.STOPPED`` at the edge that ends that read, and
+``CTRL.RUN`` reads 0 from the second ``aclk`` edge after that.
 
 ``RESTART`` makes the next block that starts the first of a new integration.
 The integration in progress is abandoned without ``DONE``, emission or a stop.
@@ -339,7 +348,7 @@ in the table answers SLVERR, with read data 0, and changes nothing.
    * - 0x08
      - ``STATUS``
      - RO
-     - see below
+     - 0x01
      - [0] ``IDLE``, [1] ``BUSY``, [2] ``COMPLETE``, [3] ``STOPPED``,
        [4] ``CORE_READY``, [5] ``EMITTING``
    * - 0x0C
@@ -367,12 +376,12 @@ in the table answers SLVERR, with read data 0, and changes nothing.
      - ``BLOCK_COUNT``
      - RO
      - 0
-     - [31:0] blocks processed since the core reset
+     - [31:0] blocks started since the core reset, modulo 2^32
    * - 0x20
      - ``INT_COUNT``
      - RO
      - 0
-     - [31:0] integrations completed since the core reset
+     - [31:0] integrations completed since the core reset, modulo 2^32
    * - 0x24
      - ``ERR_COUNT``
      - RO
@@ -400,13 +409,20 @@ in the table answers SLVERR, with read data 0, and changes nothing.
   emitted or overwritten.
 * ``STOPPED``: processing stopped at the end of an integration because of
   ``STOP_AT_END``. Cleared by a ``CTRL`` write with ``RUN`` at 1.
-* ``CORE_READY``: the core is out of reset.
+* ``CORE_READY``: the core is out of reset. It rises at the edge at which
+  the core can first take a push (see Resets), so ``STATUS`` reads 0x01
+  while ``rst_n`` is asserted and 0x11 once an idle core is out of reset.
 * ``EMITTING``: a frame has started and its last word has not been
   transferred. It stays 1 when a new frame starts before the previous one's
   last word has left.
 
-``BLOCK_COUNT`` counts a block when it starts. The counts, ``STATUS`` and
-``IRQ_STATUS`` are registers of the core, reset by ``rst_n`` alone.
+``BLOCK_COUNT`` counts a block at the edge at which it starts. ``DONE`` is
+set and ``INT_COUNT`` counts at the edge that writes the last total of the
+integration, and ``SAT`` is set at the edge that writes a clamped total.
+``DROP`` and ``FRAME`` are set, and ``ERR_COUNT`` counts, at the second edge
+after the push that causes them. The counts, ``STATUS`` and
+``IRQ_STATUS`` are registers of the core, reset by ``rst_n`` alone. The other
+registers belong to the register side and are reset by ``aresetn`` alone.
 
 The window
 ----------
@@ -415,11 +431,11 @@ Let edge ``h`` be the ``aclk`` edge at which the handshake that completes a
 ``VIS_DATA`` request happens. At edge ``h + 1`` the register side takes the
 request: it checks that ``CTRL.RUN`` is 0 and ``STATUS.IDLE`` and
 ``STATUS.CORE_READY`` are 1, and passes the request to the core. Otherwise
-the access answers SLVERR at once, reads 0 and changes nothing. A request that
-is taken answers at edge ``h + 4``. It answers SLVERR with data 0 if
-``CORE_READY`` is 0 at any of the edges ``h + 1`` to ``h + 4``, and a write
-may then have reached the lane or not. ``VIS_ADDR`` is unchanged after a
-SLVERR.
+the access answers SLVERR at edge ``h + 1``, reads 0 and changes nothing. A
+request that is taken answers at edge ``h + 4``. It answers SLVERR with data
+0 if ``CORE_READY`` is 0 at any of the edges ``h + 1`` to ``h + 4``, and a
+write may then have reached the lane or not. ``VIS_ADDR`` is unchanged after
+a SLVERR.
 
 A window write applies ``WSTRB`` to the bytes of the word and clears
 ``STATUS.COMPLETE``, so a memory test is never emitted. A window read does not
@@ -445,15 +461,26 @@ A write to a read-only register (``ID``, ``STATUS``, the counts) answers OKAY
 and changes nothing. A ``CTRL`` write whose ``WSTRB[0]`` is 0 is no write: it
 raises no command.
 
-Response latency from the edge that completes the request: register writes
-and reads answer at the next ``aclk`` edge, window accesses within four
-``aclk`` edges.
+``BVALID`` or ``RVALID`` rises at the first ``aclk`` edge after the edge that
+completes the request. A window access that is taken is answered at the
+fourth (see The window). A read returns the value that the register holds
+just before the edge at which it is answered.
 
-Commands from the register side reach the core as one ``aclk`` cycle pulse,
-which the core takes at exactly one ``clk`` edge. A pulse that is high when
-the core leaves reset is ignored. Writing ``IRQ_STATUS``
-clears the bits written with 1 at that edge. An event in the same ``clk``
-cycle sets its bit again, so an event is never lost to a clear.
+Let a write request complete at ``clk`` edge ``c``, which is also an ``aclk``
+edge. The register takes the new value at ``c + 2``, the edge that answers
+the write, and the core first uses it at ``c + 3``. A push at ``c + 2`` or
+later and a block that would start at ``c + 3`` or later therefore see a new
+``CTRL.RUN``, and a first block of an integration that starts at ``c + 3`` or
+later takes a new ``INT_LEN`` and ``RX_MASK``.
+
+Commands reach the core as a pulse one ``aclk`` cycle long, raised at
+``c + 2`` and taken by the core at ``c + 3`` alone. They are ``RESTART``, a
+``CTRL`` write with ``RUN`` at 1, an ``IRQ_STATUS`` write and a window access
+that is taken (``c`` is then the edge that completes the read or write
+request). A pulse raised while the core is in reset, or still high when it
+leaves reset, is ignored. Writing ``IRQ_STATUS`` clears the bits written with
+1 at that edge. An event in the same ``clk`` cycle sets its bit again, so an
+event is never lost to a clear.
 
 Resets
 ------
@@ -470,15 +497,17 @@ first edge of its clock after the pin rises takes a push or a handshake.
      - While asserted
      - First accepting edge after release
    * - ``rst_n``
-     - Pushes are ignored, ``vis_valid`` is 0, window accesses answer
-       SLVERR, ``STATUS.CORE_READY`` is 0. The AXI4-Lite slave keeps
-       running
+     - Pushes are ignored, ``vis_valid``, ``vis_data`` and ``vis_last`` are
+       0 from the assertion on, window accesses answer SLVERR, and
+       ``STATUS`` reads 0x01. The AXI4-Lite slave keeps running
      - The third ``clk`` edge after ``rst_n`` rises takes a push. A window
        access is served once ``CORE_READY`` reads 1
    * - ``aresetn``
-     - Every AXI4-Lite ready and valid is 0 and ``irq`` is 0. The registers
-       return to their reset values, so ``CTRL.RUN`` is 0: the core finishes
-       the block it is running and stops, and discards stored blocks
+     - Every AXI4-Lite ready and valid and ``irq`` are 0 from the assertion
+       on, and ``BRESP``, ``RRESP`` and ``RDATA`` from the first ``aclk``
+       edge. The registers return to their reset values, so ``CTRL.RUN`` is
+       0: the core finishes the block it is running and stops, and discards
+       stored blocks
      - The third ``aclk`` edge after ``aresetn`` rises can take an address
        or data handshake
 
@@ -489,9 +518,12 @@ an integration with nothing to emit. A core reset leaves the register side,
 including ``CTRL.RUN``, as it was, so the core starts again at the next frame
 start if ``RUN`` is 1.
 
-A window access in flight when ``rst_n`` is asserted answers SLVERR. One in
-flight when ``aresetn`` is asserted is abandoned with the rest of the AXI4-Lite
-state.
+A window access that a core reset cuts answers SLVERR by the rule given in
+The window. One in flight when ``aresetn`` is asserted is abandoned with the
+rest of the AXI4-Lite state and is never answered. A window write whose
+request completed at ``aclk`` edge ``h`` still reaches the lane, and clears
+``STATUS.COMPLETE``, when ``aresetn`` was high at edge ``h + 1`` and the
+window took it there.
 
 Requests that meet
 ------------------
@@ -510,11 +542,17 @@ Requests that meet
    * - Window access and a block start
      - Cannot meet: no block starts while ``RUN`` is 0
    * - ``RESTART`` and ``STOP_AT_END`` together
-     - ``RESTART`` abandons the running integration, so the stop happens at
-       the end of the next complete integration
+     - The stop happens at the end of the first integration that completes
+       after the ``RESTART``. That is the running integration when its last
+       block has started by the edge at which the core takes the
+       ``RESTART``, and the new one otherwise
    * - ``RESTART`` and a block start in one ``clk`` cycle
      - The block that starts is not affected; the next one is the first of
        an integration
+   * - ``CTRL`` write with ``RUN`` at 0 and a block start
+     - A block that would start at the edge at which the core first sees
+       ``RUN`` at 0, or later, does not start and is discarded. A block that
+       started before runs to its end
    * - Push during a freeze
      - Stored as usual; the write side never freezes
    * - ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops at
@@ -524,4 +562,5 @@ Requests that meet
        never set and stored blocks are kept. If it takes it later, the run
        enable was off in between, so blocks stored until then are discarded
    * - Frame start with both buffers full
-     - The block is dropped whole
+     - The block is dropped whole. A frame start pushed at the edge that ends
+       the last read of the running block already finds that buffer free

@@ -10,7 +10,7 @@ end's channelizer. The block is hardened as one flat macro on IHP SG13G2 at
 115 MHz.
 
 The ports, registers and the behaviour seen at them are given in the
-interface description (``doc/interface.rst``). This page gives the
+interface description (*Interface of lagcorr*). This page gives the
 structure, the pass schedule, the clocking and the floorplan, and derives the
 main sizes and margins. The reference model is ``model/lagcorr_model.py``.
 
@@ -83,12 +83,13 @@ Units
      - ``acc_lane`` (``u_lane0`` to ``u_lane3``)
      - 32:1 unload mux over two array rows, read-modify-write on one
        ``sram_512x32`` (port A reads, port B writes), 32-bit saturating add,
-       saturation flag; the emission and window reads on port A
+       saturation flag; the emission and window reads on port A, window
+       writes with byte strobes on port B
    * - e
      - ``pass_scheduler``
      - Block and pass sequencing, the fill and unload timing, integration
        count, run enable, the global enable, status and counts of the core,
-       command edge detection
+       command edge detection, window request timing and read data
    * - f
      - ``axi_regs``
      - AXI4-Lite slave on ``aclk``, the configuration registers, the window
@@ -137,10 +138,10 @@ selected. Each total is touched once a block, so the stages never meet on one
 address. Every partial carries its own overwrite flag, the one of the block
 that formed it.
 
-Emission reads lane word ``32k'`` of the emitting pass at count ``6 + 2k``
-(``k`` = 0 to 127, lane ``k / 32``, address ``32p + k % 32``). The unload of
-the previous pass reads port A up to count 4 and the unload of this pass from
-count 261, so port A has one owner in every cycle. The read data passes the
+Emission reads word ``k`` of the emitting pass ``p`` (``k`` = 0 to 127) at
+count ``6 + 2k``, from lane ``k / 32`` at address ``32p + k % 32``. The
+unload of the previous pass reads port A up to count 4 and the unload of this
+pass from count 261, so port A has one owner in every cycle. The read data passes the
 pin register into the FIFO two edges after the read.
 
 Each word in the fill carries its own tags (valid, first of pass, buffer,
@@ -404,7 +405,8 @@ worse than -0.43 ns) before routing starts.
 Size
 ----
 
-The first layout (run r1 in ``runs/``) gave these counts at ``TILE_ROWS`` = 8.
+The first layout (run record *r1: first full-size layout*) gave these counts
+at ``TILE_ROWS`` = 8.
 
 .. list-table::
    :header-rows: 1

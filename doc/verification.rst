@@ -72,9 +72,9 @@ depend on the exact cycle. That is at least 900 cycles from a block boundary,
 or just after the first word of a frame, when the buffer of the block before
 is already free. A run waits on the stream (the first word of a frame, or
 word 1,000) or polls ``STATUS.IDLE`` before it depends on a block being done.
-The bench itself times the cases whose cycle the specification gives:
-transfers around the release of a reset, window accesses cut by ``rst_n``,
-``STATUS`` read around a block start, and ``irq`` held through a clear. One
+The bench itself times a few cases to the cycle: transfers around the
+release of a reset, window accesses cut by ``rst_n``, ``STATUS`` read around
+a block start, and ``irq`` held through a clear. One
 ``rst_n`` is placed in the last unload of a block, about 20 cycles before the
 next block could emit.
 
@@ -414,41 +414,56 @@ check to fail on that register.
 Only the synthesized netlist is checked. The netlists after scan insertion and
 after the ECO are not.
 
-Readings of the specification
------------------------------
+Core reset at the ports
+-----------------------
 
-Where the specification leaves an outcome open, or states it in two places,
-the bench takes this reading:
+The interface description gives the outcome of a core reset at the ports
+(*Interface of lagcorr*, The window and Resets), and the runs check it as
+follows:
 
-* "Answer at the next ``aclk`` edge" means that ``BVALID`` or ``RVALID``
-  rises at the first edge after the edge that completes the request, so the
-  master samples it at the second.
 * The window takes an access at the ``aclk`` edge after the one that
-  completes the AXI4-Lite request, where the register side raises it to the
-  core. The interface answers a taken access at the fourth edge after the
-  request, and the plan answers it three edges after the register side
-  raises it (*lagcorr: specification and plan*, Core and register side). A
-  core reset asserted between these two edges therefore refuses the access,
-  which answers SLVERR within four edges. A window read whose request
-  completes in the first ``aclk`` cycle after ``rst_n`` rises is taken at
-  the fourth ``clk`` edge after the release, one edge after the core leaves
-  reset, and answers OKAY. Its data are not compared, because nothing keeps
-  the lanes across a core reset.
-* ``STATUS`` reads ``IDLE`` alone while ``rst_n`` is asserted, which is its
-  value after a core reset.
-* Whether a window write that ``aresetn`` abandons reaches the lane is open,
-  so ``STATUS.COMPLETE`` is not compared after it.
-* Pushes without a frame start right after a core reset set no ``FRAME``,
-  because no block has been stored or dropped since the reset.
+  completes the request and answers a taken access at the fourth edge, with
+  SLVERR and data 0 if ``CORE_READY`` falls in between. The resets run cuts
+  window writes 1 and 3 edges after the request and window reads 1 to 3
+  edges after it, and each must answer SLVERR exactly four edges after the
+  request.
+* ``CORE_READY`` rises at the third ``clk`` edge after ``rst_n`` rises. The
+  resets run completes a window read at the first ``aclk`` edge after the
+  release, which is the second ``clk`` edge, so the window takes it at the
+  fourth ``clk`` edge. It must answer OKAY four ``aclk`` edges after the
+  request. Its data are not compared, because nothing keeps the lanes across
+  a core reset.
+* ``STATUS`` reads 0x01 while ``rst_n`` is asserted. The errors run reads it
+  during the reset that cuts a block being pushed, and the resets run during
+  the resets at word 1,000 of a frame, in the last unload of a block and in
+  ``test_mode``. The axi run reads 0x11 among the reset values.
+* Pushes without a frame start after a core reset are ignored and set no
+  ``FRAME``. The errors and resets runs push the rest of a block after the
+  release and then compare ``IRQ_STATUS`` and ``ERR_COUNT`` with the model.
 
 What is not covered
 -------------------
 
-* The block and integration counts do not wrap.
-* A ``CTRL`` write with ``RUN`` at 1 at the edge where the core stops, and a
-  ``RESTART`` in the cycle in which a block starts, are not aimed at one
-  cycle, because the specification does not give the ``clk`` edge at which
-  the core takes a command.
+* ``BLOCK_COUNT`` and ``INT_COUNT`` wrap modulo 2^32, which no run reaches,
+  because it takes 2^32 blocks.
+* The interface gives the edges at which a register write takes effect (a
+  write that completes at ``clk`` edge ``c`` changes the register at
+  ``c + 2``, and the core takes it at ``c + 3``). No write is aimed at the
+  edge of a block start, a stop or a push, because the model works at block
+  granularity. A ``CTRL`` write with ``RUN`` at 1 at the edge where the core
+  stops, one with ``RUN`` at 0 at the edge where a block would start, and a
+  ``RESTART`` in the cycle in which a block starts are therefore not driven.
+* A frame start pushed at the edge that ends the running block's last read
+  takes the freed buffer (*Interface of lagcorr*, Processing). No run places
+  a frame start on that edge, so the edge at which a buffer becomes free is
+  not checked.
+* A window write cut by ``aresetn`` after the window has taken it must still
+  reach the lane and clear ``STATUS.COMPLETE``. The resets run asserts
+  ``aresetn`` one edge after such a write, but it masks ``COMPLETE`` in the
+  ``STATUS`` read that follows and never reads the word back.
+* A window access that the window refuses answers at the edge after the
+  request, and the bench only requires an answer within four edges. This
+  holds for the access cut by ``rst_n`` before the window takes it as well.
 * ``SAT`` from a sum that lands exactly on a limit cannot be told apart,
   because other words of the same block clamp.
 * A read address that arrives after only one half of a write has been taken

@@ -18,8 +18,12 @@ ECO_LOGS = $(ECO_FLOW)/logs/ihp-sg13g2/lagcorr/$(ECO_VARIANT)
 ECO_REPORTS = $(ECO_FLOW)/reports/ihp-sg13g2/lagcorr/$(ECO_VARIANT)
 ECO_OBJECTS = $(ECO_FLOW)/objects/ihp-sg13g2/lagcorr/$(ECO_VARIANT)
 ECO_PARASITICS = $(or $(ECO_SPEF_DIR),$(ECO_OBJECTS)/parasitics_before)
+
+# A later round estimates repaired nets from placement, the first from global routes
+ECO_ESTIMATE ?= $(if $(wildcard $(ECO_SOURCE)/eco_source.txt),placement,global_routing)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)"
+  FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) ECO_WIRE_SCALE="$(ECO_WIRE_SCALE)" \
+  ECO_ESTIMATE=$(ECO_ESTIMATE)
 
 .PHONY: eco
 

@@ -29,6 +29,28 @@ foreach {corner scale} $::env(ECO_WIRE_SCALE) {
   }
 }
 
+# A round on a database that an earlier round changed estimates the nets
+# that it repairs from their placement. Estimates from global routes stop
+# there in repair_design on RSZ-0074 (a route that reaches two of a net's
+# three pins), although every stored route covers its pins. Nets over
+# 100 fF read about 1.25 times their placement estimate once routed.
+set estimate $::env(ECO_ESTIMATE)
+if {$estimate eq "placement"} {
+  set detour 1.25
+  foreach {corner scale} $::env(ECO_WIRE_SCALE) {
+    set scene [sta::find_scene $corner]
+    set resistance [expr {[est::wire_signal_resistance $scene] * $detour}]
+    set capacitance [expr {[est::wire_signal_capacitance $scene] * $detour * $scale}]
+    est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+    set resistance [expr {[est::wire_clk_resistance $scene] * $detour}]
+    set capacitance [expr {[est::wire_clk_capacitance $scene] * $detour * $scale}]
+    est::set_h_wire_clk_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_clk_rc_cmd $scene $resistance $capacitance
+  }
+}
+puts "eco: nets that the repairs change are estimated from their $estimate"
+
 proc report_violations {stage} {
   foreach corner {slow fast} {
     set counts {}
@@ -98,7 +120,7 @@ global_route -start_incremental
 
 # Take the extracted parasitics for the nets as routed. Nets that the
 # repairs change fall back to global routing estimates.
-estimate_parasitics -global_routing
+estimate_parasitics -$estimate
 read_parasitics $::env(ECO_PARASITICS)
 report_violations before
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3

@@ -44,10 +44,10 @@ foreach net [$block getNets] {
   set ys [lmap iterm $selected {lindex [[$iterm getInst] getLocation] 1}]
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= 100 * $dbu &&
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= 100 * $dbu} {
-    lappend trunk_groups $selected
+    lappend trunk_groups [list $tree_loads $selected]
   } else {
     foreach iterm $selected {
-      lappend trunk_groups [list $iterm]
+      lappend trunk_groups [list $tree_loads [list $iterm]]
     }
   }
   incr trunk_pins [llength $selected]
@@ -55,14 +55,29 @@ foreach net [$block getNets] {
 puts "post_cts: $trunk_pins register clock pins on upper tree nets or far from their buffer"
 
 foreach group $trunk_groups {
-  set names [lmap iterm $group {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]] / [llength $group]}]
+  lassign $group tree_loads iterms
+  set names [lmap iterm $iterms {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]] / [llength $iterms]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]] / [llength $iterms]}]
   set pins [lmap name $names {get_pins $name}]
   insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_single -net_name clknet_single
   puts "post_cts: leaf buffer for $names"
+
+  # Drive the long wire to a distant group from a buffer of its own beside
+  # the leaf net's driver, so that the registers near the driver keep a
+  # short net
+  if {$tree_loads == 0} {
+    set leaf [[[lindex $iterms 0] getNet] getFirstOutput]
+    set leaf_input [[$leaf getInst] getName]/A
+    set location [[$driver getInst] getLocation]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [get_pins $leaf_input] \
+      -location [lmap coordinate $location {expr {$coordinate / double($dbu)}}] \
+      -buffer_name clkbuf_single -net_name clknet_single
+    puts "post_cts: branch buffer for $leaf_input"
+  }
 }
 foreach net [$block getNets] {
   if {[string match clknet_single* [$net getName]]} {

@@ -2,17 +2,20 @@ Integration notes
 =================
 
 These notes tell you how to place and connect the four ``lagcorr`` instances
-in the SoC. The block is a hard macro with its own clock tree, power grid and
-timing views. You should need no timing exception of your own to close it.
+in the SoC from the hand-off views alone. The block is a hard macro with its
+own clock tree, power grid and timing views, and you should need no timing
+exception of your own to close it. Every figure below comes from the release
+database of version 1.0 (RELEASE_RUN) unless it names another run.
 
 Views
 -----
 
 ``make views`` builds the hand-off set in ``build/views/`` from the routed
-database of the flow (``FLOW_VARIANT``, by default ``base``). It takes about
-two minutes on four threads and stops at the first view that cannot be
-written or fails its check. Run ``make insertion-delay`` on the same database
-first, because its report is part of the set.
+database of the flow variant ``FLOW_VARIANT``, and then checks it as chip
+integration uses it. Run ``make insertion-delay`` on the same database first,
+because its report is part of the set. On four threads the whole target took
+about 7 minutes in the run on ``base`` that gives the figures below, and
+``make views-fails`` took another 25 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +30,10 @@ first, because its report is part of the set.
      - ``lagcorr.lef``
      - Macro ``lagcorr`` of class BLOCK, the size of the die. Signal pins are
        on Metal2 at the north and south edges and on Metal3 at the east and
-       west edges. ``VDD`` and ``VSS`` are the TopMetal1 straps. Metal1 to
-       Metal5 are obstructed over the whole block.
+       west edges. ``VDD`` and ``VSS`` are the TopMetal1 straps.
    * - Netlist
      - ``lagcorr.v``
-     - The final netlist without supply pins or physical-only cells. The
-       supplies join the chip's in the layout at the TopMetal1 straps, so the
-       netlist needs no supply connection.
+     - The final netlist without supply pins or physical-only cells
    * - Timing, slow corner
      - ``lagcorr_slow.lib``
      - Library ``lagcorr_slow`` with cell ``lagcorr``. Cells and memories at
@@ -47,52 +47,74 @@ first, because its report is part of the set.
      - ``lagcorr_slow.spef``, ``lagcorr_fast.spef``
      - The routed wires of the block as each timing model saw them
    * - Constraints
-     - ``lagcorr.sdc``
-     - A copy of ``constraints/lagcorr.sdc``. It selects the mode from
-       ``SIGNOFF_MODE`` and sources ``/opt/signoff/sdc.tcl`` of the sign-off
-       installation for the port budgets.
+     - ``lagcorr_func.sdc``, ``lagcorr_shift.sdc``
+     - The block's constraints of each mode, readable by OpenSTA alone
    * - Insertion delay report
      - ``insertion_delay.rpt``
      - The report of ``make insertion-delay`` at both corners
 
 Each timing model is written in an OpenROAD session of its own with one
-corner loaded, because a session with both corners gives the fast model the
-slow clock-to-output and hides hold misses at the top. The session extracts
-the routed wires with the kit's OpenRCX rules. These rules have one nominal
-corner, so the capacitance is scaled up for the slow corner, where setup
-binds, and down for the fast corner, where hold binds. The constraints are
-then read in functional mode with the clocks propagated. The clock ports get
-no driving cell, because ``write_timing_model`` would add that driver's delay
-to every arc, and the chip times its own clock driver.
+corner loaded, because with both corners loaded the fast model gets the slow
+clock-to-output and hides hold misses at the top. The session extracts the
+routed wires with the kit's OpenRCX rules and reads the block's functional
+constraints. The driver of every input is then replaced by the transition
+that it gives at the port, and the clock pins get a sharp edge, because
+``write_timing_model`` would otherwise count the driver's delay into every
+setup, hold and clock-to-output arc, and your netlist has drivers of its own.
+No typical-corner model is written, because the specification asks for the
+slow and fast corners only.
 
-Keep these limits of the timing models in mind:
+Each constraints file is written by ``flow/write_sdc.tcl``. It reads
+``constraints/lagcorr.sdc`` in the mode on the routed database with both
+corners loaded, and writes every command with its arguments as evaluated, so
+the file needs no environment variable and sources nothing. The port budgets
+keep the form of the block's own constraints: the budget of the
+specification against ``clk`` or ``aclk``, with a reference register
+(``-reference_pin``) that stands for the mean clock arrival at the block's
+registers. The reference register is the one nearest the mean at both
+corners. For a tool that takes no reference pin, the header gives the mean
+arrivals as numbers, counted from the clock ports with the assumed
+``sg13g2_buf_4`` driver included (1.832 ns slow and 0.813 ns fast for
+``clk``, 1.152 ns and 0.513 ns for ``aclk``).
 
-* They cover functional mode only. ``scan_en`` and ``test_mode`` have no
-  arcs, because the constraints hold them at 0, and no model is written for
-  scan shift.
-* They are nominal at their corner, because ``write_timing_model`` leaves out
-  the 5% derates of the constraints. A derate that you set at the chip scales
-  the block's clock-to-output and clock tree arcs, but not its setup and hold
-  arcs. Those lack the block's own variation, which is worth up to 0.13 ns of
-  hold at the slow corner and 0.05 ns at the fast corner (both at
-  ``vis_ready``). Keep that much hold margin at the block's inputs.
-* They assume a sharp edge at ``clk`` and ``aclk``. Each 100 ps of transition
-  at those pins adds about 55 ps of latency inside the block at the slow
-  corner and 35 ps at the fast corner.
+Placement
+---------
 
-``make views`` checks each view as it writes it. The GDS must have the single
-top cell ``lagcorr``. The LEF is read back into OpenROAD beside the routed
-database. Its size must equal the die, every port must have a pin of the
-same direction and use, each signal pin must lie on the edge that the plan
-gives it, the supply pins must be on TopMetal1 only, and the obstructions
-must cover Metal1 to Metal5 and no other layer. Each Liberty file is read
-back in OpenSTA and must hold the one cell ``lagcorr`` with a pin for every
-port. The insertion delay report must be newer than the database and name it
-at both corners. ``make views-fails`` shows the LEF check failing on an
-abstract with ``smp_valid`` and ``vis_ready`` swapped, and the Liberty check
-failing on a model with a pin that the design lacks. The arcs of the models
-are not compared with flat timing of the block, and the GDS is left to the
-DRC and LVS of sign-off.
+Place each instance in R0 or MX. MX turns the AXI4-Lite pins to the south
+and the clock, reset and scan pins to the north, so that two instances can
+face each other with their AXI4-Lite edges or with their clock edges. The
+views were not checked in MY or R180, which put the sample input on the east
+edge. A quarter turn is not allowed, because it would run the signal pins
+along their edges and the TopMetal1 straps along the chip's TopMetal2 straps.
+
+Keep at least 100 um between the facing edges of two instances, and a halo
+of 20 um free of cells around each instance and towards any other macro. The
+north edge carries 99 AXI4-Lite pins within 200 um. Two facing north edges
+therefore send 198 signals out of the channel between them, which take about
+42 um of Metal3 and Metal5 tracks at the 0.42 um pitch, and 100 um leaves
+room for them beside both halos.
+
+The abstract obstructs Metal1 to Metal5 over the whole block. TopMetal1
+carries the block's supply straps and nothing else, and the abstract leaves
+the space between them open. TopMetal2 is yours.
+
+Power
+-----
+
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide at a
+pitch of 75.6 um for each net: VSS at x = 23.2 um and every 75.6 um after it,
+VDD 37.8 um to the right of each VSS strap, over the whole height of the
+die. Run a VDD and a VSS TopMetal2 strap across each instance at most every
+200 um of height, with the outermost pair within 110 um of the block's north
+and south edges, and via each strap down to every TopMetal1 strap of its net.
+
+The block's static IR drop is computed with a feed point at each such
+crossing, for TopMetal2 rows at y = 100 um and every 200 um after it, which
+leaves the outermost rows 100 um and 102.38 um from the edges
+(``scripts/power_sources.py`` writes these points as the sign-off
+``[power]`` sources). The block uses IR_DROP of the 3% that the
+specification allows on each rail, so the chip grid may use the rest. A
+denser chip grid only lowers the block's share.
 
 Clocks
 ------
@@ -162,23 +184,6 @@ arrives every 19.17 cycles, and the block takes 4,608 cycles to process 256
 words, so two buffers always suffice. Set ``CTRL.RUN`` before the frame start
 of the first block you want: stored blocks are discarded while ``RUN`` is 0.
 
-Power
------
-
-The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide at a
-pitch of 75.6 um for each net: VSS at x = 23.2 um and every 75.6 um after it,
-VDD 37.8 um to the right of each VSS strap, over the whole height of the
-die. Run the chip's TopMetal2 straps across them, one VDD and one VSS strap
-at most every 200 um of height, and via them down at every crossing with a
-strap of the same net.
-
-The block's static IR drop is computed with a feed point at each such
-crossing, for TopMetal2 rows at y = 100 um and every 200 um after it
-(``scripts/power_sources.py``, which writes the sign-off ``[power]``
-sources). A denser chip grid only lowers the drop. The drop at chip level
-adds to the block's, so the chip may use whatever of the 3% the block
-leaves.
-
 Scan
 ----
 
@@ -187,3 +192,194 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets released. The
 four reset synchronizer flops are not scanned. A build writes the order of
 every chain to ``scan_chains.txt`` beside the flow's results.
+
+Limits of the timing models
+---------------------------
+
+The models agree with flat timing of the routed block (table under Checks)
+on setup, hold and clock-to-output, but they leave out four things:
+
+* They have no arcs for scan shift. ``scan_en`` and ``test_mode`` have no
+  arcs, because the functional constraints hold them at 0. Time scan shift
+  with ``lagcorr_shift.sdc`` on the netlist, or keep the scan ports to the
+  specification's 10 ns of 40 ns. Flat timing of the block in shift mode
+  leaves 28.10 ns of setup and 0.084 ns of hold at ``scan_in`` and 28.31 ns
+  and 0.208 ns at ``scan_out`` (worst of both corners).
+* They leave out the block's 5% derate. A derate that you set scales the
+  block's clock-to-output arcs, but not its setup and hold arcs.
+* Each output has one clock-to-output arc, the latest. ``irq`` can change up
+  to 1.198 ns (slow) and 0.511 ns (fast) before that arc, because its latest
+  path starts at the ``aresetn`` synchronizer. Some AXI4-Lite handshake
+  outputs can change up to 1.288 ns and 0.540 ns early for the same reason,
+  but no earlier than the class's earliest output, so the class's hold slack
+  is right.
+* They assume a sharp edge at ``clk`` and ``aclk``.
+
+The table gives, for each port class, what the models leave out, the slack
+of the integration check with the specification's budgets, and the margin
+that is left once the omitted part is taken off. Setup is at the slow corner
+and hold at the fast corner, where each is smallest. Keep at least the
+omitted part of the slack free at these ports when you time with the models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Left out, setup
+     - Left out, hold
+     - Slack with the models, setup / hold
+     - Margin, setup / hold
+   * - ``smp_*`` inputs
+     - 0.229 ns
+     - 0.088 ns
+     - 3.537 / 0.284 ns
+     - 3.308 / 0.196 ns
+   * - ``vis_ready``
+     - 0.318 ns
+     - 0.106 ns
+     - 0.976 / 0.542 ns
+     - 0.658 / 0.436 ns
+   * - ``vis_*`` outputs
+     - 0.162 ns
+     - 0.013 ns
+     - 0.591 / 0.172 ns
+     - 0.429 / 0.159 ns
+   * - ``s_axi_*`` inputs
+     - 0.210 ns
+     - 0.058 ns
+     - 7.116 / 0.145 ns
+     - 6.906 / 0.087 ns
+   * - ``s_axi_*`` outputs
+     - 0.108 ns
+     - 0.012 ns
+     - 7.037 / 0.157 ns
+     - 6.929 / 0.145 ns
+   * - ``irq``
+     - 0.101 ns
+     - 0.014 ns and 0.511 ns of early change
+     - 7.179 / 0.687 ns
+     - 7.078 / 0.162 ns
+
+The derate columns are the change in the worst slack of each class when
+``scripts/check_sdc.tcl`` takes the derates off the block's own constraints. At the slow
+corner the hold margin is larger in every class (0.087 ns is the smallest
+above, 0.354 ns the smallest there).
+
+Checks of the views
+-------------------
+
+``make views`` checks each view as it writes it, and then the views together.
+Every check is seen to fail on a bad view in ``make views-fails``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+     - Bad view that fails it
+   * - GDS
+     - One top cell, ``lagcorr``
+     -
+   * - Abstract
+     - The size of the die; a pin of the same direction and use for every
+       port; each signal pin on its edge; supply pins on TopMetal1 only;
+       obstructions on Metal1 to Metal5 only
+     - ``smp_valid`` and ``vis_ready`` swapped
+   * - Liberty read-back
+     - The one cell ``lagcorr`` with a pin for every port
+     - A pin that the design lacks
+   * - Constraints (``scripts/check_sdc.tcl``)
+     - On the final netlist with the view's parasitics, in each mode at each
+       corner: the same endpoints with a setup check and with a hold check
+       as under ``constraints/lagcorr.sdc``, and the slack of every endpoint,
+       the worst included, within 10 ps
+     - ``lagcorr_func.sdc`` without the sample input's budget
+       (``tests/cases/views_no_sample_budget.sed``)
+   * - Models (``scripts/check_model.tcl``)
+     - Setup and hold at every input and clock-to-output at every output of
+       the four classes within 15 ps of flat timing, with the same drivers,
+       loads and clocks and no derates
+     - The fast model against slow flat timing
+   * - Integration (``scripts/check_integration.tcl``)
+     - Four instances, R0, MX, R0 and MX, 100 um apart in one column, from
+       the kit's technology LEF and the block's LEF and model at one corner:
+       every pin on its edge with its halo clear, every TopMetal1 strap met
+       by its net's TopMetal2 straps as above, and the ports timed against
+       the specification's budgets with no exception, no unconstrained
+       endpoint and no negative slack
+     - A model with ``vis_valid`` 3 ns late
+       (``tests/cases/views_late_output.py``), and the swapped abstract
+
+The constraints check reads the standalone file in a session of its own,
+with nothing else, and the block's constraints in another. Their slack
+differs only on port paths, by at most 2.8 ps, because the block's
+constraints pick the reference register at the one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Endpoints with setup / hold
+     - Worst setup, block / standalone
+     - Worst hold
+     - Largest change
+   * - ``func``, slow
+     - 7,870 / 7,864
+     - 0.055 / 0.055 ns
+     - 0.200 ns
+     - 2.0 ps
+   * - ``func``, fast
+     - 7,870 / 7,864
+     - 2.752 / 2.754 ns
+     - 0.036 ns
+     - 2.8 ps
+   * - ``shift``, slow
+     - 7,868 / 7,699
+     - 16.787 / 16.787 ns
+     - 0.201 ns
+     - 2.0 ps
+   * - ``shift``, fast
+     - 7,868 / 7,699
+     - 18.667 / 18.670 ns
+     - 0.036 ns
+     - 2.8 ps
+
+The model check times each port of the four classes alone, in a wrapper
+around the model and in the routed block, and gives the largest difference
+of any port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow / fast
+     - Hold, slow / fast
+     - Clock to output, slow / fast
+   * - ``smp_*``
+     - 4.3 / 2.8 ps
+     - 4.3 / 2.8 ps
+     -
+   * - ``vis_*``
+     - 2.8 / 1.4 ps
+     - 2.7 / 1.4 ps
+     - 10.3 / 10.3 ps
+   * - ``s_axi_*``
+     - 0.7 / 0.4 ps
+     - 0.6 / 0.3 ps
+     - 2.0 / 1.9 ps
+   * - ``irq``
+     -
+     -
+     - 0.5 / 0.4 ps
+
+The integration check balances the chip's registers to the mean insertion
+delay of the report (1.620 ns and 0.741 ns for ``clk``, 0.974 ns and
+0.447 ns for ``aclk``) and applies the 5% derate at the chip. It found all
+888 pins on their edges, all 180 TopMetal1 straps met, and no unconstrained
+endpoint among 880. The worst slack was 0.591 ns of setup (``vis_*``
+outputs) and 0.430 ns of hold (``s_axi_*`` outputs) at the slow corner, and
+2.726 ns of setup (``vis_*`` outputs) and 0.145 ns of hold (``s_axi_*``
+inputs) at the fast corner.
+
+Every figure in this section comes from ``make views`` on the flow variant
+``base`` built from the working tree after ``1948be2``.

@@ -76,3 +76,58 @@ this table.
      - 0 (sign-off ``drc``)
      - 57.1%
      - ``r2-release.rst``
+   * - base (rebuilt)
+     - ``1948be2``
+     - GDS
+     - 34,521
+     - +0.562 (flow extraction)
+     - 0
+     - -0.087 (flow extraction)
+     - 0
+     - 0 (router)
+     - 56.9%
+     - ``r3-closure.rst``
+   * - fix1 (repeaters on every net over 250 um)
+     - working tree after ``19fc0a3``
+     - global route, stopped
+     - 34,814 (after the tree)
+     -
+     -
+     -
+     - 6,679
+     -
+     -
+     - ``r3-closure.rst``
+   * - fix2 and fix2_eco (buffers at distant macro inputs)
+     - working tree after ``a1e285c``
+     - GDS, full sign-off
+     - 34,763 (flow), ECO'd
+     - +0.164 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.1%
+     - ``r3-closure.rst``
+   * - base_eco2 (second ECO round on base_eco)
+     - working tree after ``e2d7223``
+     - GDS
+     - 34,720
+     - +0.190 (ECO extraction)
+     - 0
+     - +0.052 (ECO extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``r3-closure.rst``
+   * - closure (``make signoff``, clean checkout)
+     - ``fcdd624``
+     - GDS, full sign-off, SIGNOFF PASS
+     - 34,869
+     - +0.113 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.2%
+     - ``r3-closure.rst``

@@ -1,15 +1,15 @@
 name,figure,value
 lagcorr,bench_block_cycles,4608
-lagcorr,cell_area_um2,549359
+lagcorr,cell_area_um2,552429
 lagcorr,core_area_um2,2.34571e+06
 lagcorr,die_area_um2,2.4112e+06
 lagcorr,excepted_endpoints,988
 lagcorr,exceptions,5
-lagcorr,hold_slack_ns,0.058282
+lagcorr,hold_slack_ns,0.065347
 lagcorr,max_delays_ns,66.088
 lagcorr,period_ns,8.696
-lagcorr,power_mw,58.9255
-lagcorr,setup_slack_ns,0.189959
+lagcorr,power_mw,59.4963
+lagcorr,setup_slack_ns,0.113197
 lagcorr,synth_cells,25690
 lagcorr,timed_endpoints,15738
-lagcorr,wire_length_um,1.85459e+06
+lagcorr,wire_length_um,1.86202e+06

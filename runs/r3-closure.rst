@@ -59,7 +59,7 @@ Two fixes were tried:
    * - Worst SRAM input slew, sign-off, slow corner
      - 0.652 ns (release of r2)
      -
-     - 0.263 ns (``build/signoff/fix2``)
+     - 0.263 ns (``build/signoff/fix2``), 0.262 ns (closure run)
 
 The ECO's SRAM-pin step judged ``B_ADDR[4]`` by its own extraction, which
 read it under the limit while sign-off read it 10% over. The step now

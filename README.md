@@ -31,7 +31,7 @@ check passes on that database since. The figures below are of that run.
 | Clock slew at the typical corner | ≤ 150 ps | 52.7 ps | sign-off `clocks` |
 | Utilization (cells and macros over the core) | 54% | 54.1% placed, 57.2% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.20% (2.4 mV) | sign-off `ir` |
-| Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.263 ns against 0.595 ns at slow | sign-off `electrical` |
+| Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.262 ns against 0.595 ns at slow (0.652 ns before) | sign-off `electrical` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Cells as placed | about 29,000 | 32,064 placed, 34,869 final | flow; sign-off `placement` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |

@@ -795,7 +795,7 @@ def resets(library):
     scenario.axi_reset(WINDOW_IN_FLIGHT)
     scenario.wait(20)
     scenario.axi_release(READ_PROBE, lm.ID)
-    # whether the abandoned write reached the lane is open, so COMPLETE is not compared
+    # the abandoned write reaches the lane, but COMPLETE and the word are not compared here
     scenario.write(lm.VIS_ADDR, 9)
     scenario.axi_reset(WINDOW_WRITE_IN_FLIGHT, delay=1)
     scenario.wait(20)

@@ -5,7 +5,8 @@ These notes tell you how to place and connect the four ``lagcorr`` instances
 in the SoC from the hand-off views alone. The block is a hard macro with its
 own clock tree, power grid and timing views, and you should need no timing
 exception of your own to close it. Every figure below comes from the release
-database of version 1.0 (RELEASE_RUN) unless it names another run.
+database of version 1.0 (the ``make signoff`` run at ``e34b22d``, recorded in
+``runs/r4-release-1.0.rst``) unless it names another run.
 
 Views
 -----
@@ -112,7 +113,7 @@ The block's static IR drop is computed with a feed point at each such
 crossing, for TopMetal2 rows at y = 100 um and every 200 um after it, which
 leaves the outermost rows 100 um and 102.38 um from the edges
 (``scripts/power_sources.py`` writes these points as the sign-off
-``[power]`` sources). The block uses IR_DROP of the 3% that the
+``[power]`` sources). The block uses 0.20% (2.4 mV, sign-off ``ir`` of the release) of the 3% that the
 specification allows on each rail, so the chip grid may use the rest. A
 denser chip grid only lowers the block's share.
 
@@ -129,7 +130,13 @@ Both clock pins are at the centre of the south edge. The front end and the
 packetizer hang off the same branch of the chip clock tree as the block and
 are balanced there. The block's own insertion delay is given for both
 corners in the insertion delay report, and it is at most 2.7 ns at the slow
-corner. Balance the front end's and the packetizer's registers to it.
+corner. Balance the front end's and the packetizer's registers to it. The
+release's report gives, over every sink, a mean of 1.623 ns and a maximum of
+2.048 ns for ``clk`` and 0.978 ns and 1.308 ns for ``aclk`` at the slow
+corner, and 0.743 ns and 1.076 ns, 0.447 ns and 0.625 ns at the fast corner.
+The mean at the block's registers, from which the port budgets count, is
+1.830 ns and 0.809 ns for ``clk`` and 1.152 ns and 0.504 ns for ``aclk``
+(slow and fast, sign-off ``clocks``).
 
 Port budgets count from the mean clock arrival at the block's registers.
 
@@ -381,5 +388,12 @@ outputs) and 0.430 ns of hold (``s_axi_*`` outputs) at the slow corner, and
 2.726 ns of setup (``vis_*`` outputs) and 0.145 ns of hold (``s_axi_*``
 inputs) at the fast corner.
 
-Every figure in this section comes from ``make views`` on the flow variant
-``base`` built from the working tree after ``1948be2``.
+The tables of this section and of the models' limits come from ``make views``
+on the flow variant ``base`` built from the working tree after ``1948be2``,
+before the closure work. On the release database every check passed but the
+model check of the fast corner, which found the clock-to-output arc of
+``vis_data[25]`` 15.5 ps from flat timing against its tolerance of 15 ps
+(7.4 ns of slack there). The integration check then found no unconstrained
+endpoint among 880 and a worst slack of +0.782 ns setup and +0.425 ns hold
+at the slow corner, +2.862 ns and +0.152 ns at the fast corner
+(``runs/r4-release-1.0.rst``).

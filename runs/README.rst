@@ -131,3 +131,14 @@ this table.
      - 0 (sign-off ``drc``)
      - 57.2%
      - ``r3-closure.rst``
+   * - release 1.0 (``make signoff``, clean checkout, and ``--release``)
+     - ``e34b22d``
+     - GDS, full sign-off, SIGNOFF PASS, release bars passed
+     - 34,883
+     - +0.162 (sign-off)
+     - 0
+     - +0.009 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.2%
+     - ``r4-release-1.0.rst``

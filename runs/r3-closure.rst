@@ -226,7 +226,19 @@ nets again.
 The kit's extra DRC rules
 -------------------------
 
-DRC_FULL
+``make drc-full`` ran the kit's extra rules once on the closure database, in
+the closure checkout, with their own ``--out`` (``build/signoff/drc_full``,
+``-j 4``), beside the release run. The sign-off command split them into six
+parts. Five finished with no marker:
+
+::
+
+   Number of DRC errors for maximum rule set: 0
+
+The sixth part (``extra4``) had run for over 90 minutes on one core when
+this work was landed and had not finished, so the extra rules are not
+signed off: one part of them is unchecked. An earlier run of the whole deck
+in one part on ``fix2_eco`` was stopped after two hours without a result.
 
 Not checked
 -----------

@@ -229,16 +229,19 @@ The kit's extra DRC rules
 ``make drc-full`` ran the kit's extra rules once on the closure database, in
 the closure checkout, with their own ``--out`` (``build/signoff/drc_full``,
 ``-j 4``), beside the release run. The sign-off command split them into six
-parts. Five finished with no marker:
+parts, and each finished with no marker (the longest in 5,545 s on one
+core):
 
 ::
 
    Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 5749 s
+   deck: ran 862 KLayout rules
 
-The sixth part (``extra4``) had run for over 90 minutes on one core when
-this work was landed and had not finished, so the extra rules are not
-signed off: one part of them is unchecked. An earlier run of the whole deck
-in one part on ``fix2_eco`` was stopped after two hours without a result.
+The whole run took 96 minutes. An earlier run of the whole deck in one part
+on ``fix2_eco`` was stopped after two hours without a result. The release
+database differs from the closure database by two clock buffers and the
+ECO's repairs, and the extra rules were not run on it.
 
 Not checked
 -----------

@@ -199,6 +199,6 @@ views-fails`` failed as required.
 Not checked
 -----------
 
-The kit's extra DRC rules ran on the closure database (``r3-closure.rst``),
-not on this one, which differs from it by two clock buffers and the ECO's
+The kit's extra DRC rules ran on the closure database with no marker
+(``r3-closure.rst``), not on this one, which differs from it by two clock buffers and the ECO's
 repairs. Sign-off was not run on a second ECO round of this database.

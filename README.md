@@ -80,7 +80,8 @@ the model check of the fast-corner view (`vis_data[25]`, 15.5 ps against
 found. Known weaknesses, each in its record: hold at the fast corner is met
 by 9 ps; the kit's extra DRC rules are left out of the sign-off
 configuration, as a release of over 10,000 cells may, and ran once on the
-closure database, not on the release database (`runs/r3-closure.rst`); a
+closure database with no marker (862 rules, `runs/r3-closure.rst`), not on
+the release database; a
 second ECO round estimates repaired nets from placement, because estimates
 from global routes stop there on RSZ-0074 for a reason not found; the
 survivors of the mutant draws are listed in `doc/verification.rst`.

@@ -61,10 +61,12 @@ Each run reads three files below ``tests/cases``, which
 A pusher and a stream consumer run beside the operations. The pusher sends a
 block as a burst, with a fixed gap, or at the input rate of 6.0 MS/s (4,907
 cycles a block), and can also raise ``smp_frame`` with every word of a long
-push. The consumer holds ``vis_ready`` high, low, high in every other cycle,
-or in random runs from a seeded generator of its own. For a placed stall it
-holds ``vis_ready`` low for a set number of cycles after a chosen word of a
-frame, then follows a set pattern for 32 cycles.
+push. A push can also be placed at a given edge, counted from the last word
+of an earlier push, and the run fails if it starts at any other edge. The
+consumer holds ``vis_ready`` high, low, high in every other cycle, or in
+random runs from a seeded generator of its own. For a placed stall it holds
+``vis_ready`` low for a set number of cycles after a chosen word of a frame,
+then follows a set pattern for 32 cycles.
 
 Apart from the stream's timing, the model has no notion of time, so a run
 places every register change and every push where its outcome does not
@@ -73,8 +75,9 @@ or just after the first word of a frame, when the buffer of the block before
 is already free. A run waits on the stream (the first word of a frame, or
 word 1,000) or polls ``STATUS.IDLE`` before it depends on a block being done.
 The bench itself times a few cases to the cycle: transfers around the
-release of a reset, window accesses cut by ``rst_n``, ``STATUS`` read around
-a block start, and ``irq`` held through a clear. One
+release of a reset, window accesses cut by either reset, ``STATUS`` read
+around a block start, frame starts on both sides of the edge at which a
+buffer becomes free, and ``irq`` held through a clear. One
 ``rst_n`` is placed in the last unload of a block, about 20 cycles before the
 next block could emit.
 
@@ -178,10 +181,13 @@ sign-off bench check on the current cases.
        an extra frame start at word 128 (the block restarts in the same
        buffer), pushes during a core reset, a stored block discarded by
        ``RUN`` at 0, pushes while ``RUN`` is 0, and ``RUN`` set in the middle
-       of a block whose frame start came before it
+       of a block whose frame start came before it. Last, with both buffers
+       full, a frame start one edge before the running block's last read ends
+       (dropped) and one at that edge (taken), as described under Buffer
+       release
      - 2, 17
-     - 45,229
-     - 0.4
+     - 59,839
+     - 0.5
    * - ``saturation``
      - ``INT_LEN`` 3. After the first block, 384 totals over all four lanes
        are preloaded through the window near +2^31-1 and -2^31, with byte
@@ -205,15 +211,17 @@ sign-off bench check on the current cases.
        while the next block waits. ``aresetn`` alone while a block runs and
        emits, after a ``RESTART`` that the block took, and the next block
        must continue that integration. A write from the first ``aclk`` edge
-       after ``aresetn`` rises, taken at the third. A window read and a
-       window write abandoned by ``aresetn``, and a read taken at the third
-       edge. Last, ``test_mode`` at 1: a frame start in the last cycle of
-       ``rst_n`` (ignored) and a block from the first edge after it (taken),
-       and a write and a read taken at the first ``aclk`` edge after
-       ``aresetn`` rises
+       after ``aresetn`` rises, taken at the third. A window read abandoned
+       by ``aresetn`` and a read taken at the third edge. A window write cut
+       by ``aresetn`` after the window took it, which must clear
+       ``COMPLETE`` and read back after the release, as described under
+       Window write cut by ``aresetn``. Last, ``test_mode`` at 1: a frame
+       start in the last cycle of ``rst_n`` (ignored) and a block from the
+       first edge after it (taken), and a write and a read taken at the
+       first ``aclk`` edge after ``aresetn`` rises
      - 2, 8, 10, 11
-     - 73,899
-     - 0.8
+     - 73,957
+     - 0.7
    * - ``axi``
      - Reset values, unmapped addresses, writes to a read-only register,
        byte strobes, AW before W, W before AW, B and R held off for several
@@ -231,7 +239,7 @@ sign-off bench check on the current cases.
        ``irq`` must not fall
      - 2, 6, 7
      - 140,195
-     - 1.2
+     - 1.0
    * - ``counts``
      - A block that emits is held by ``vis_ready`` low, so that one buffer
        stays busy. 65,540 frame starts in consecutive cycles restart the
@@ -242,7 +250,7 @@ sign-off bench check on the current cases.
        and emit as usual
      - 2
      - 145,823
-     - 1.1
+     - 1.2
 
 Running the bench
 -----------------
@@ -300,7 +308,7 @@ at about a fortieth of Verilator's speed.
 Results
 -------
 
-All nine runs pass on the RTL. Together they take 6.1 s of simulation under
+All nine runs pass on the RTL. Together they take 5.8 s of simulation under
 the sign-off command, against a budget of 40 s. Coverage and the first draw
 of mutants come from ``signoff run signoff/lagcorr.toml --only
 mutants,coverage``, and the second draw from the same command with
@@ -334,8 +342,8 @@ mutants,coverage``, and the second draw from the same command with
      - 19 of 20
      - 14 of 20
 
-The uncovered line is the default arm of a case in ``axi_regs``
-(``rtl/axi_regs.v``, line 217), which no run reaches. These mutants survive:
+The two uncovered lines are the default arm of a case in ``axi_regs``
+(``rtl/axi_regs.v``, lines 217 and 218), which no run reaches. These mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +449,40 @@ follows:
   ``FRAME``. The errors and resets runs push the rest of a block after the
   release and then compare ``IRQ_STATUS`` and ``ERR_COUNT`` with the model.
 
+Buffer release
+--------------
+
+A buffer is free from the edge that ends the last read of the block in it
+(*Interface of lagcorr*, Processing). The errors run pushes a block as a
+burst while the core is idle, so a block whose word 255 is pushed at edge
+``t`` starts at ``t + 2``, and its last read ends at ``t + 4,578``. The next
+block follows at once and fills the other buffer. The bench then pushes a
+single frame start at ``t + 4,577``, which finds no free buffer, and a whole
+block from ``t + 4,578``, which takes the freed one. The run must read
+``DROP`` and ``DONE`` in ``IRQ_STATUS`` and one more dropped block in
+``ERR_COUNT``. The third block must then start and emit the integration of
+the second, and its own totals are read through the window (words 0 to 31)
+at the end of the run.
+
+A buffer freed one edge late drops both pushes, so a block and a frame are
+missing. A buffer freed one edge early takes the single frame start, and the
+block that follows counts a frame error instead of a drop. Either fails the
+run. With ``vis_ready`` high the running block is never frozen, which the
+edge count above assumes.
+
+Window write cut by ``aresetn``
+-------------------------------
+
+A window write whose request completes at ``aclk`` edge ``h`` reaches the
+lane and clears ``STATUS.COMPLETE`` when the window takes it at ``h + 1``,
+even if ``aresetn`` falls after that edge (*Interface of lagcorr*, Resets).
+The resets run holds a completed integration and reads ``STATUS`` as 0x15.
+It writes 0xC3A5_5A3C to word 9 and asserts ``aresetn`` 0.3 ``clk`` periods
+after edge ``h + 1``. After the release, ``STATUS`` must read 0x11 and the
+window must return words 8 to 10 with the written word between the unchanged
+totals. A write lost to the reset leaves ``COMPLETE`` at 1 and the old total
+in word 9.
+
 What is not covered
 -------------------
 
@@ -453,14 +495,6 @@ What is not covered
   granularity. A ``CTRL`` write with ``RUN`` at 1 at the edge where the core
   stops, one with ``RUN`` at 0 at the edge where a block would start, and a
   ``RESTART`` in the cycle in which a block starts are therefore not driven.
-* A frame start pushed at the edge that ends the running block's last read
-  takes the freed buffer (*Interface of lagcorr*, Processing). No run places
-  a frame start on that edge, so the edge at which a buffer becomes free is
-  not checked.
-* A window write cut by ``aresetn`` after the window has taken it must still
-  reach the lane and clear ``STATUS.COMPLETE``. The resets run asserts
-  ``aresetn`` one edge after such a write, but it masks ``COMPLETE`` in the
-  ``STATUS`` read that follows and never reads the word back.
 * A window access that the window refuses answers at the edge after the
   request, and the bench only requires an answer within four edges. This
   holds for the access cut by ``rst_n`` before the window takes it as well.

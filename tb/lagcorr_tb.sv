@@ -249,9 +249,15 @@ module lagcorr_tb;
   int push_flags = 0;
   int push_gap = 0;
   int push_pause = 0;
+  int push_mark = -1;
 
   function automatic bit pusher_busy();
     return push_left > 0 || push_pause > 0 || job_head != job_tail;
+  endfunction
+
+  // edge of the first word, counted from the marked job's last word when flag 3 is set
+  function automatic int job_due(input int slot);
+    return job_flags[slot][3] ? push_mark + job_gap[slot] : job_start[slot];
   endfunction
 
   task automatic enqueue(input int block, input int first, input int count, input int flags,
@@ -273,12 +279,22 @@ module lagcorr_tb;
     smp_data = 64'd0;
     forever begin
       clk_step();
-      if (push_left == 0 && job_head != job_tail && cycle + 1 >= job_start[job_head % JOBS]) begin
+      if (push_left == 0 && job_head != job_tail && cycle + 1 >= job_due(job_head % JOBS)) begin
         push_block = job_block[job_head % JOBS];
         push_index = job_first[job_head % JOBS];
         push_left = job_count[job_head % JOBS];
         push_flags = job_flags[job_head % JOBS];
-        push_gap = job_gap[job_head % JOBS];
+        push_gap = push_flags[3] ? 0 : job_gap[job_head % JOBS];
+
+        // a timed push that starts late would test another edge
+        if (push_flags[3]) begin
+          if (cycle + 1 != job_due(job_head % JOBS))
+            fail($sformatf("push of block %0d due at edge %0d starts at edge %0d", push_block,
+                           job_due(job_head % JOBS), cycle + 1));
+          else
+            $display("[%0d] %s: push of block %0d starts at edge %0d, %0d edges after the mark", cycle, test_name,
+                     push_block, cycle + 1, job_gap[job_head % JOBS]);
+        end
         push_number = 0;
         job_head = job_head + 1;
       end
@@ -289,6 +305,8 @@ module lagcorr_tb;
         push_index = (push_index + 1) % BLOCK_WORDS;
         push_number = push_number + 1;
         push_left = push_left - 1;
+        if (push_left == 0 && push_flags[2])
+          push_mark = cycle + 1;
         if (push_gap == -1)
           push_pause = (push_number * INPUT_BLOCK_CYCLES) / BLOCK_WORDS
                      - ((push_number - 1) * INPUT_BLOCK_CYCLES) / BLOCK_WORDS - 1;
@@ -1000,7 +1018,7 @@ module lagcorr_tb;
   endtask
 
   // window access whose domain is reset while it waits
-  task automatic window_access_then(input bit core, input bit write, input int delay);
+  task automatic window_access_then(input bit core, input bit write, input int delay, input logic [31:0] data);
     int edges;
     bit aw_done;
     bit w_done;
@@ -1010,7 +1028,7 @@ module lagcorr_tb;
     aclk_step();
     if (write) begin
       s_axi_awaddr = VIS_DATA;
-      s_axi_wdata = 32'hC3A5_5A3C;
+      s_axi_wdata = data;
       s_axi_wstrb = 4'hF;
       s_axi_awvalid = 1'b1;
       s_axi_wvalid = 1'b1;
@@ -1328,7 +1346,7 @@ module lagcorr_tb;
         end
         OP_CORE_RESET: begin
           if (flags[0] || flags[4]) begin
-            window_access_then(1'b1, flags[4], x);
+            window_access_then(1'b1, flags[4], x, y);
           end else begin
             clk_step();
             #(period_ns * 0.2);
@@ -1342,7 +1360,7 @@ module lagcorr_tb;
         end
         OP_AXI_RESET: begin
           if (flags[0] || flags[4]) begin
-            window_access_then(1'b0, flags[4], x);
+            window_access_then(1'b0, flags[4], x, y);
           end else begin
             aclk_step();
             #(period_ns * 0.2);

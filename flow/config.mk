@@ -43,6 +43,7 @@ export DIE_AREA = 0 0 1719.36 1402.38
 export CORE_AREA = 9.60 11.34 1709.76 1391.04
 export MAKE_TRACKS = $(PROJECT_HOME)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_HOME)/flow/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_HOME)/flow/set_rc.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_HOME)/flow/scan_replace.tcl)
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/floorplan.tcl

@@ -19,7 +19,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Scale the wire capacitance of each corner as the extraction does, so that
 # new wires are estimated on the same terms as the extracted ones
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 foreach {corner scale} $::env(ECO_WIRE_SCALE) {
   set scene [sta::find_scene $corner]
   foreach layer [$tech getLayers] {

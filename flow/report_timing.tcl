@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_DATABASE)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set stage [file rootname [file tail $::env(REPORT_DATABASE)]]
 if {[string match {[4-6]_*} $stage]} {
   set_propagated_clock [all_clocks]

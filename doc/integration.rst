@@ -5,8 +5,8 @@ These notes tell you how to place and connect the four ``lagcorr`` instances
 in the SoC from the hand-off views alone. The block is a hard macro with its
 own clock tree, power grid and timing views, and you should need no timing
 exception of your own to close it. Every figure below comes from the release
-database of version 1.0 (the ``make signoff`` run at ``e34b22d``, recorded in
-``runs/r4-release-1.0.rst``) unless it names another run.
+database of version 1.1 (the ``make signoff`` run at ``9eb194c``, recorded in
+``runs/r5-release-1.1.rst``) unless it names another run.
 
 Views
 -----
@@ -15,8 +15,8 @@ Views
 database of the flow variant ``FLOW_VARIANT``, and then checks it as chip
 integration uses it. Run ``make insertion-delay`` on the same database first,
 because its report is part of the set. On four threads the whole target took
-about 7 minutes in the run on ``base`` that gives the figures below, and
-``make views-fails`` took another 25 seconds.
+8 minutes in the release 1.1 run that gives the figures below, and ``make
+views-fails`` took another 25 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +64,14 @@ that it gives at the port, and the clock pins get a sharp edge, because
 setup, hold and clock-to-output arc, and your netlist has drivers of its own.
 No typical-corner model is written, because the specification asks for the
 slow and fast corners only.
+
+Every data and control port has a buffer of its own placed at its pin, so
+each port net is a short stub. The exceptions are ``clk`` and ``aclk``, the
+two low bits of ``s_axi_awaddr`` and ``s_axi_araddr``, which the block does
+not read, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which tie cells
+drive. The models' pin capacitances are therefore those of a buffer input or
+output and a few micrometres of wire, and a clock-to-output arc does not
+depend on a long wire after the block's last cell.
 
 Each constraints file is written by ``flow/write_sdc.tcl``. It reads
 ``constraints/lagcorr.sdc`` in the mode on the routed database with both
@@ -113,8 +121,9 @@ The block's static IR drop is computed with a feed point at each such
 crossing, for TopMetal2 rows at y = 100 um and every 200 um after it, which
 leaves the outermost rows 100 um and 102.38 um from the edges
 (``scripts/power_sources.py`` writes these points as the sign-off
-``[power]`` sources). The block uses 0.20% (2.4 mV, sign-off ``ir`` of the release) of the 3% that the
-specification allows on each rail, so the chip grid may use the rest. A
+``[power]`` sources). The block uses 0.17% (2.0 mV, sign-off ``ir``) of the
+3% that the specification allows on each rail, so the chip grid may use the
+rest. A
 denser chip grid only lowers the block's share.
 
 Clocks
@@ -131,11 +140,11 @@ packetizer hang off the same branch of the chip clock tree as the block and
 are balanced there. The block's own insertion delay is given for both
 corners in the insertion delay report, and it is at most 2.7 ns at the slow
 corner. Balance the front end's and the packetizer's registers to it. The
-release's report gives, over every sink, a mean of 1.623 ns and a maximum of
-2.048 ns for ``clk`` and 0.978 ns and 1.308 ns for ``aclk`` at the slow
-corner, and 0.743 ns and 1.076 ns, 0.447 ns and 0.625 ns at the fast corner.
+release's report gives, over every sink, a mean of 1.617 ns and a maximum of
+1.953 ns for ``clk`` and 0.974 ns and 1.303 ns for ``aclk`` at the slow
+corner, and 0.736 ns and 1.014 ns, 0.445 ns and 0.623 ns at the fast corner.
 The mean at the block's registers, from which the port budgets count, is
-1.830 ns and 0.809 ns for ``clk`` and 1.152 ns and 0.504 ns for ``aclk``
+1.817 ns and 0.796 ns for ``clk`` and 1.145 ns and 0.504 ns for ``aclk``
 (slow and fast, sign-off ``clocks``).
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -210,14 +219,14 @@ on setup, hold and clock-to-output, but they leave out four things:
   arcs, because the functional constraints hold them at 0. Time scan shift
   with ``lagcorr_shift.sdc`` on the netlist, or keep the scan ports to the
   specification's 10 ns of 40 ns. Flat timing of the block in shift mode
-  leaves 28.10 ns of setup and 0.084 ns of hold at ``scan_in`` and 28.31 ns
-  and 0.208 ns at ``scan_out`` (worst of both corners).
+  leaves 27.95 ns of setup and 0.156 ns of hold at ``scan_in`` and 27.91 ns
+  and 0.206 ns at ``scan_out`` (worst of both corners).
 * They leave out the block's 5% derate. A derate that you set scales the
   block's clock-to-output arcs, but not its setup and hold arcs.
 * Each output has one clock-to-output arc, the latest. ``irq`` can change up
-  to 1.198 ns (slow) and 0.511 ns (fast) before that arc, because its latest
+  to 1.301 ns (slow) and 0.563 ns (fast) before that arc, because its latest
   path starts at the ``aresetn`` synchronizer. Some AXI4-Lite handshake
-  outputs can change up to 1.288 ns and 0.540 ns early for the same reason,
+  outputs can change up to 1.395 ns and 0.591 ns early for the same reason,
   but no earlier than the class's earliest output, so the class's hold slack
   is right.
 * They assume a sharp edge at ``clk`` and ``aclk``.
@@ -237,40 +246,40 @@ omitted part of the slack free at these ports when you time with the models.
      - Slack with the models, setup / hold
      - Margin, setup / hold
    * - ``smp_*`` inputs
-     - 0.229 ns
-     - 0.088 ns
-     - 3.537 / 0.284 ns
-     - 3.308 / 0.196 ns
+     - 0.231 ns
+     - 0.083 ns
+     - 3.373 / 0.199 ns
+     - 3.142 / 0.116 ns
    * - ``vis_ready``
-     - 0.318 ns
-     - 0.106 ns
-     - 0.976 / 0.542 ns
-     - 0.658 / 0.436 ns
+     - 0.329 ns
+     - 0.105 ns
+     - 0.727 / 0.573 ns
+     - 0.398 / 0.468 ns
    * - ``vis_*`` outputs
-     - 0.162 ns
-     - 0.013 ns
-     - 0.591 / 0.172 ns
-     - 0.429 / 0.159 ns
-   * - ``s_axi_*`` inputs
-     - 0.210 ns
-     - 0.058 ns
-     - 7.116 / 0.145 ns
-     - 6.906 / 0.087 ns
-   * - ``s_axi_*`` outputs
      - 0.108 ns
+     - 0.027 ns
+     - 1.768 / 0.411 ns
+     - 1.660 / 0.384 ns
+   * - ``s_axi_*`` inputs
+     - 0.209 ns
+     - 0.056 ns
+     - 7.088 / 0.156 ns
+     - 6.879 / 0.100 ns
+   * - ``s_axi_*`` outputs
+     - 0.114 ns
      - 0.012 ns
-     - 7.037 / 0.157 ns
-     - 6.929 / 0.145 ns
+     - 6.921 / 0.159 ns
+     - 6.807 / 0.147 ns
    * - ``irq``
-     - 0.101 ns
-     - 0.014 ns and 0.511 ns of early change
-     - 7.179 / 0.687 ns
-     - 7.078 / 0.162 ns
+     - 0.106 ns
+     - 0.014 ns and 0.563 ns of early change
+     - 7.094 / 0.724 ns
+     - 6.989 / 0.710 ns
 
 The derate columns are the change in the worst slack of each class when
 ``scripts/check_sdc.tcl`` takes the derates off the block's own constraints. At the slow
-corner the hold margin is larger in every class (0.087 ns is the smallest
-above, 0.354 ns the smallest there).
+corner the hold margin is larger in every class (0.100 ns is the smallest
+above, 0.365 ns the smallest there).
 
 Checks of the views
 -------------------
@@ -319,7 +328,7 @@ Every check is seen to fail on a bad view in ``make views-fails``.
 
 The constraints check reads the standalone file in a session of its own,
 with nothing else, and the block's constraints in another. Their slack
-differs only on port paths, by at most 2.8 ps, because the block's
+differs only on port paths, by at most 4.9 ps, because the block's
 constraints pick the reference register at the one corner loaded.
 
 .. list-table::
@@ -332,24 +341,24 @@ constraints pick the reference register at the one corner loaded.
      - Largest change
    * - ``func``, slow
      - 7,870 / 7,864
-     - 0.055 / 0.055 ns
-     - 0.200 ns
-     - 2.0 ps
+     - 0.234 / 0.234 ns
+     - 0.197 ns
+     - 3.6 ps
    * - ``func``, fast
      - 7,870 / 7,864
-     - 2.752 / 2.754 ns
-     - 0.036 ns
-     - 2.8 ps
+     - 2.718 / 2.723 ns
+     - 0.075 ns
+     - 4.9 ps
    * - ``shift``, slow
      - 7,868 / 7,699
-     - 16.787 / 16.787 ns
-     - 0.201 ns
-     - 2.0 ps
+     - 16.859 / 16.858 ns
+     - 0.198 ns
+     - 3.6 ps
    * - ``shift``, fast
      - 7,868 / 7,699
-     - 18.667 / 18.670 ns
-     - 0.036 ns
-     - 2.8 ps
+     - 18.709 / 18.710 ns
+     - 0.075 ns
+     - 4.9 ps
 
 The model check times each port of the four classes alone, in a wrapper
 around the model and in the routed block, and gives the largest difference
@@ -363,37 +372,34 @@ of any port.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``smp_*``
-     - 4.3 / 2.8 ps
-     - 4.3 / 2.8 ps
+     - 0.5 / 0.3 ps
+     - 0.5 / 0.4 ps
      -
    * - ``vis_*``
-     - 2.8 / 1.4 ps
-     - 2.7 / 1.4 ps
-     - 10.3 / 10.3 ps
+     - 0.0 / 0.0 ps
+     - 0.2 / 0.1 ps
+     - 0.6 / 0.8 ps
    * - ``s_axi_*``
-     - 0.7 / 0.4 ps
-     - 0.6 / 0.3 ps
-     - 2.0 / 1.9 ps
+     - 0.3 / 0.1 ps
+     - 0.3 / 0.2 ps
+     - 1.0 / 0.8 ps
    * - ``irq``
      -
      -
-     - 0.5 / 0.4 ps
+     - 0.4 / 0.4 ps
 
 The integration check balances the chip's registers to the mean insertion
-delay of the report (1.620 ns and 0.741 ns for ``clk``, 0.974 ns and
-0.447 ns for ``aclk``) and applies the 5% derate at the chip. It found all
+delay of the report (1.617 ns and 0.736 ns for ``clk``, 0.974 ns and
+0.445 ns for ``aclk``) and applies the 5% derate at the chip. It found all
 888 pins on their edges, all 180 TopMetal1 straps met, and no unconstrained
-endpoint among 880. The worst slack was 0.591 ns of setup (``vis_*``
-outputs) and 0.430 ns of hold (``s_axi_*`` outputs) at the slow corner, and
-2.726 ns of setup (``vis_*`` outputs) and 0.145 ns of hold (``s_axi_*``
-inputs) at the fast corner.
+endpoint among 880. The worst slack was 0.727 ns of setup (``vis_ready``)
+and 0.449 ns of hold (``s_axi_*`` outputs) at the slow corner, and 2.846 ns
+of setup (``vis_ready``) and 0.156 ns of hold (``s_axi_*`` inputs) at the
+fast corner.
 
-The tables of this section and of the models' limits come from ``make views``
-on the flow variant ``base`` built from the working tree after ``1948be2``,
-before the closure work. On the release database every check passed but the
-model check of the fast corner, which found the clock-to-output arc of
-``vis_data[25]`` 15.5 ps from flat timing against its tolerance of 15 ps
-(7.4 ns of slack there). The integration check then found no unconstrained
-endpoint among 880 and a worst slack of +0.782 ns setup and +0.425 ns hold
-at the slow corner, +2.862 ns and +0.152 ns at the fast corner
-(``runs/r4-release-1.0.rst``).
+The tables of this section and of the models' limits come from ``make
+views`` inside the ``make signoff`` run of release 1.1 (``9eb194c``,
+``runs/r5-release-1.1.rst``), on the flow variant ``base_eco``. Every check
+of the views passed there. Release 1.0 had long port nets, and its fast
+model was 15.5 ps off flat timing at ``vis_data[25]``. Each port now has its
+buffer at the pin, and the largest difference of any arc is 1.0 ps.

@@ -142,3 +142,36 @@ this table.
      - 0 (sign-off ``drc``)
      - 57.2%
      - ``r4-release-1.0.rst``
+   * - port buffers (``make signoff``, clean checkout)
+     - ``25a2182``
+     - GDS, full sign-off, SIGNOFF FAIL (electrical)
+     - 34,852
+     - +0.201 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.2%
+     - ``r5-release-1.1.rst``
+   * - Metal5 estimate, restart from the tree of ``25a2182``
+     - ``9eb194c``
+     - GDS, sign-off ``electrical``, ``slack``, ``clocks``
+     -
+     - +0.234 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - ``r5-release-1.1.rst``
+   * - release 1.1 (``make signoff``, clean checkout, and ``--release``)
+     - ``9eb194c``
+     - GDS, full sign-off, SIGNOFF PASS, release bars passed
+     - 34,811
+     - +0.234 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 57.2%
+     - ``r5-release-1.1.rst``

@@ -13,43 +13,45 @@ sample buffers and four two-port 512x32 accumulation lanes).
 ## Targets and results
 
 The block is **signed off**. `make signoff`, run end to end as one command in
-a clean checkout of `e34b22d` with `build/` empty (8 flow threads, sign-off
-on 10 cores), gave SIGNOFF PASS at the frozen outline. The same database
-passed `signoff run --release`. Of the project's own checks, one failed: the
-views' model check at the fast corner found the clock-to-output arc of
-`vis_data[25]` 15.5 ps from flat timing, against its tolerance of 15 ps, and
-`make views` stopped there. The integration check and every failing case of
-`make views-fails`, run by hand on the same views, passed. The figures below are of that run (`runs/r4-release-1.0.rst`);
-the closure work that led to it is in `runs/r3-closure.rst`.
+a clean checkout of `9eb194c` with `build/` empty (8 flow threads, sign-off
+on 10 cores), gave SIGNOFF PASS at the frozen outline, and every one of the
+project's own checks passed, the hand-off views' checks included. The same
+database passed `signoff run --release`. The figures below are of that run
+(`runs/r5-release-1.1.rst`); the closure work that led to it is in
+`runs/r3-closure.rst` and `runs/r4-release-1.0.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.162 ns | sign-off `slack`, both modes |
-| Hold at the fast corner | slack ≥ 0 | +0.009 ns (+0.260 ns at slow) | sign-off `slack`, both modes |
-| AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met (shift setup +16.868 ns) | sign-off `slack` |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.234 ns | sign-off `slack`, both modes |
+| Hold at the fast corner | slack ≥ 0 | +0.075 ns (+0.197 ns at slow) | sign-off `slack`, both modes |
+| AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met (shift setup +16.858 ns) | sign-off `slack` |
 | Block cycles without stall | ≤ 4,700 | 4,608 | bench `workload`, goal `bench_block_cycles` |
 | Die area | ≤ 2,411,200 um2 | 2,411,196 um2 (1,719.36 x 1,402.38 um, aspect 1.23) | goal `die_area_um2` |
-| Clock insertion delay, slow corner | ≤ 2.7 ns | 2.048 ns (`clk`), 1.308 ns (`aclk`) | `make insertion-delay` |
-| Clock insertion delay, fast corner | reported | 1.076 ns (`clk`), 0.625 ns (`aclk`) | `make insertion-delay` |
-| Clock slew at the typical corner | ≤ 150 ps | 45.1 ps | sign-off `clocks` |
+| Clock insertion delay, slow corner | ≤ 2.7 ns | 1.953 ns (`clk`), 1.303 ns (`aclk`) | `make insertion-delay` |
+| Clock insertion delay, fast corner | reported | 1.014 ns (`clk`), 0.623 ns (`aclk`) | `make insertion-delay` |
+| Clock slew at the typical corner | ≤ 150 ps | 41.4 ps | sign-off `clocks` |
 | Utilization (cells and macros over the core) | 54% | 54.1% placed, 57.2% final | flow at placement; sign-off `placement` |
-| Static IR drop per rail | ≤ 3% | 0.20% (2.4 mV) | sign-off `ir` |
-| Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.254 ns against 0.595 ns at slow (0.652 ns before) | sign-off `electrical` |
+| Static IR drop per rail | ≤ 3% | 0.17% (2.0 mV) | sign-off `ir` |
+| Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.255 ns against 0.595 ns at slow | sign-off `electrical` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Cells as placed | about 29,000 | 32,064 placed, 34,883 final | flow; sign-off `placement` |
+| Cells as placed | about 29,000 | 32,064 placed, 34,811 final | flow; sign-off `placement` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
 | Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (30 of 30 with `--seed 2`) | sign-off `mutants` |
-| Power on the workload | reported | 59.5 mW at 115 MHz | sign-off `power` |
+| Power on the workload | reported | 59.4 mW at 115 MHz | sign-off `power` |
+| Timing models against flat timing | within 15 ps | within 1.0 ps on every arc | `make views` |
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is the database of the `make signoff` run at `e34b22d`, signed off
+Version 1.1 is the database of the `make signoff` run at `9eb194c`, signed off
 by that run and by `signoff run signoff/lagcorr.toml --release -D
-flow_variant=base_eco` (SIGNOFF PASS, 30 checks). `make signoff` rebuilds it
-from a clean checkout in about 75 minutes on this machine's 15 cores, and
-`make views FLOW_VARIANT=base_eco` writes the hand-off set to `build/views/`
-after `make insertion-delay FLOW_VARIANT=base_eco` (both run inside `make
+flow_variant=base_eco` (SIGNOFF PASS, 30 checks). Against version 1.0 (`e34b22d`)
+each port's buffer stands at its pin, so that port nets are short stubs and
+the timing models match flat timing, and the flow estimates Metal5 wires at
+the capacitance that extraction reads. `make signoff` rebuilds it from a
+clean checkout in about 80 minutes on this machine's 15 cores, and `make
+views FLOW_VARIANT=base_eco` writes the hand-off set to `build/views/` after
+`make insertion-delay FLOW_VARIANT=base_eco` (both run inside `make
 signoff`):
 
 | View | File |
@@ -74,17 +76,17 @@ clock tree and a scripted ECO that takes further rounds; every check of the
 sign-off command; the project's own scan-shift, four-state, insertion-delay,
 reset-domain and view checks; the hand-off views (`make views`).
 
-Open: nothing in `signoff/pending`. Open among the project's own checks:
-the model check of the fast-corner view (`vis_data[25]`, 15.5 ps against
-15 ps), listed as a miss in `runs/r4-release-1.0.rst`; its cause is not
-found. Known weaknesses, each in its record: hold at the fast corner is met
-by 9 ps; the kit's extra DRC rules are left out of the sign-off
-configuration, as a release of over 10,000 cells may, and ran once on the
-closure database with no marker (862 rules, `runs/r3-closure.rst`), not on
-the release database; a
-second ECO round estimates repaired nets from placement, because estimates
-from global routes stop there on RSZ-0074 for a reason not found; the
-survivors of the mutant draws are listed in `doc/verification.rst`.
+Open: nothing in `signoff/pending`, and no own check fails. The kit's
+extra DRC rules are left out of the sign-off configuration, as a release of
+over 10,000 cells may. They ran once on the closure database with no marker
+(862 rules, `runs/r3-closure.rst`) and have not yet run on the database of
+release 1.1.
+Known weaknesses, each in its record: a second ECO round estimates repaired
+nets from placement, because estimates from global routes stop there on
+RSZ-0074 for a reason not found; the flow's Metal5 value is a fit to this
+design's routes, and Metal2 and Metal4 stay at the platform's values, which
+read 30 to 50% above extraction (on the safe side); the survivors of the
+mutant draws are listed in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -123,8 +125,9 @@ once on a bad input kept under `tests/cases/`.
 | `make reset-domains` | no register read by the other clock has an asynchronous reset (review row 9) | `make reset-domains-fails` (`STATUS.STOPPED` reset from `core_rst_n`) |
 | `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins) |
 
-Skew at the port registers is measured by the sign-off `clocks` check
-(0.457 ns against its bound of 0.5 ns at the slow corner), so the project has no script of its own for it.
+Skew at the port registers is measured by the sign-off `clocks` check (0.358
+ns against its bound of 0.5 ns at the slow corner, release 1.1), so the
+project has no script of its own for it.
 Flat timing across levels does not arise, because the block is one level.
 
 ## Documents

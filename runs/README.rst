@@ -175,3 +175,14 @@ this table.
      - 0 (sign-off ``drc``)
      - 57.2%
      - ``r5-release-1.1.rst``
+   * - base_eco2 of release 1.1 (second ECO round, global-route estimates)
+     - ``9eb194c``
+     - GDS
+     -
+     - +0.234 (ECO extraction)
+     - 0
+     - +0.081 (ECO extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``r5-release-1.1.rst``

@@ -224,3 +224,18 @@ gave SIGNOFF PASS with the release bars (30 checks passed, 15 minutes).
 
 The kit's extra DRC rules (``make drc-full``) have not yet run on this
 database.
+
+A second ECO round
+------------------
+
+Later ECO rounds estimate the nets that they repair from placement, because
+a second round on the release 1.0 work stopped in ``repair_design`` on
+RSZ-0074 with global-route estimates (``r3-closure.rst``). On this database
+a second round with global-route estimates forced (``make eco
+ECO_FROM=base_eco ECO_VARIANT=base_eco2 ECO_ESTIMATE=global_routing
+ECO_THREADS=6``) ran to a routed database and GDS without that error. It
+added 2 hold buffers, 1 wire repeater and 1 fanout buffer, and read +0.234 ns
+of setup and +0.081 ns of hold in its own extraction, with no slew,
+capacitance or fanout miss. The cause of the earlier stop is still not
+known, so later rounds keep the placement estimates. Sign-off was not run
+on this round.

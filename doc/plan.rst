@@ -373,6 +373,10 @@ pins. The AXI4-Lite pins and ``axi_regs`` use the 230 um gap between
 ``u_buf0`` and ``u_lane0`` on the north edge. Clock, reset and scan pins are
 at the centre of the south edge.
 
+Each data and control port has its buffer placed at its pin, so the chip
+drives and loads only a short stub, and the long net from the pin to the
+logic lies inside the block, where the flow repairs it.
+
 Signals route on Metal1 to Metal5. The grid uses the Metal1 rails, vertical
 TopMetal1 straps, which are the block's supply pins, and Metal5 straps across
 each macro's upright Metal4 supply pins. TopMetal2 is left to the chip.

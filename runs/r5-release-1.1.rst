@@ -222,8 +222,17 @@ gave SIGNOFF PASS with the release bars (30 checks passed, 15 minutes).
    PASS  lvs          11 of 11 items passed, 858 s
    SIGNOFF PASS lagcorr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The kit's extra DRC rules (``make drc-full``) have not yet run on this
-database.
+``make drc-full`` ran the kit's extra DRC rules once on the same database,
+with their own ``--out`` (``build/signoff/drc_full``, ``-j 4``), beside the
+release run. All six parts and the standard deck finished with no marker:
+
+::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 5729 s
+
+The 862 rule categories of the result databases hold no item. The run took
+95 minutes.
 
 A second ECO round
 ------------------

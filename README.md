@@ -33,7 +33,7 @@ database passed `signoff run --release`. The figures below are of that run
 | Utilization (cells and macros over the core) | 54% | 54.1% placed, 57.2% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.17% (2.0 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.255 ns against 0.595 ns at slow | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
 | Cells as placed | about 29,000 | 32,064 placed, 34,811 final | flow; sign-off `placement` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
 | Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
@@ -78,9 +78,8 @@ reset-domain and view checks; the hand-off views (`make views`).
 
 Open: nothing in `signoff/pending`, and no own check fails. The kit's
 extra DRC rules are left out of the sign-off configuration, as a release of
-over 10,000 cells may. They ran once on the closure database with no marker
-(862 rules, `runs/r3-closure.rst`) and have not yet run on the database of
-release 1.1.
+over 10,000 cells may. `make drc-full` ran them once on the database of
+release 1.1, with no marker (862 rules, 95 minutes on four cores).
 Known weaknesses, each in its record: a second ECO round estimates repaired
 nets from placement, because estimates from global routes stop there on
 RSZ-0074 for a reason not found; the flow's Metal5 value is a fit to this

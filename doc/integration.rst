@@ -137,17 +137,56 @@ between the clocks), so you add nothing for it.
 
 Both clock pins are at the centre of the south edge. The front end and the
 packetizer hang off the same branch of the chip clock tree as the block and
-are balanced there. The block's own insertion delay is given for both
-corners in the insertion delay report, and it is at most 2.7 ns at the slow
-corner. Balance the front end's and the packetizer's registers to it. The
-release's report gives, over every sink, a mean of 1.617 ns and a maximum of
-1.953 ns for ``clk`` and 0.974 ns and 1.303 ns for ``aclk`` at the slow
-corner, and 0.736 ns and 1.014 ns, 0.445 ns and 0.623 ns at the fast corner.
-The mean at the block's registers, from which the port budgets count, is
-1.817 ns and 0.796 ns for ``clk`` and 1.145 ns and 0.504 ns for ``aclk``
-(slow and fast, sign-off ``clocks``).
+are balanced there. Balance their registers to the block's mean register
+arrival, which the insertion delay report gives for each clock and corner in
+the column ``register mean``. The block's port budgets count from the mean
+clock arrival at its registers, so the block's port timing is valid only
+when your registers are clocked at that arrival. The integration check balances the
+chip side to the same figure.
 
-Port budgets count from the mean clock arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Balance to
+     - Latest sink
+   * - ``clk``, slow
+     - 1.626 ns
+     - 1.953 ns
+   * - ``clk``, fast
+     - 0.741 ns
+     - 1.014 ns
+   * - ``aclk``, slow
+     - 0.974 ns
+     - 1.303 ns
+   * - ``aclk``, fast
+     - 0.445 ns
+     - 0.623 ns
+
+The figures count from the block's clock pin, without the port driver that
+the block's constraints assume (0.153 ns for ``clk`` and 0.142 ns for
+``aclk`` at the slow corner). The mean covers the clock pins of the
+registers alone (3,360 on ``clk`` and 176 on ``aclk``), which are the
+registers among which the block's constraints choose the reference register
+of every port budget. The clock gates and the SRAM clock pins are left out.
+They take the clock earlier than the registers and pull the report's mean
+over every sink 9 ps early (1.617 ns for ``clk`` at the slow corner), so do
+not balance to that mean. The latest sink may be at most 2.7 ns at the slow
+corner.
+
+The report times the wires at the nominal values of the kit's extraction
+rules and without derates. The timing models, sign-off's ``clocks`` check
+and the header of the constraints files use the wire capacitance of each
+corner instead, and the header and sign-off count the port driver in. Their
+means therefore differ from the table by the driver and by a few tens of
+picoseconds.
+
+The table comes from ``make insertion-delay`` with the current script on the
+release 1.1 database. Every other column of that report is the same as in
+the report of the release, which was written before the register mean was
+added.
+
+Each budget below counts from the register mean of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +287,18 @@ omitted part of the slack free at these ports when you time with the models.
    * - ``smp_*`` inputs
      - 0.231 ns
      - 0.083 ns
-     - 3.373 / 0.199 ns
-     - 3.142 / 0.116 ns
+     - 3.364 / 0.204 ns
+     - 3.133 / 0.121 ns
    * - ``vis_ready``
      - 0.329 ns
      - 0.105 ns
-     - 0.727 / 0.573 ns
-     - 0.398 / 0.468 ns
+     - 0.718 / 0.578 ns
+     - 0.389 / 0.473 ns
    * - ``vis_*`` outputs
      - 0.108 ns
      - 0.027 ns
-     - 1.768 / 0.411 ns
-     - 1.660 / 0.384 ns
+     - 1.777 / 0.406 ns
+     - 1.669 / 0.379 ns
    * - ``s_axi_*`` inputs
      - 0.209 ns
      - 0.056 ns
@@ -388,18 +427,24 @@ of any port.
      -
      - 0.4 / 0.4 ps
 
-The integration check balances the chip's registers to the mean insertion
-delay of the report (1.617 ns and 0.736 ns for ``clk``, 0.974 ns and
-0.445 ns for ``aclk``) and applies the 5% derate at the chip. It found all
-888 pins on their edges, all 180 TopMetal1 straps met, and no unconstrained
-endpoint among 880. The worst slack was 0.727 ns of setup (``vis_ready``)
-and 0.449 ns of hold (``s_axi_*`` outputs) at the slow corner, and 2.846 ns
-of setup (``vis_ready``) and 0.156 ns of hold (``s_axi_*`` inputs) at the
-fast corner.
+The integration check balances the chip's registers to the register mean
+of the report (under Clocks) and applies the 5% derate at the chip. It fails
+on a report without that column. Run on the release 1.1 views with the
+report of the Clocks section, it found all 888 pins on their edges, all 180
+TopMetal1 straps met, and no unconstrained endpoint among 880. The worst
+slack was 0.718 ns of setup (``vis_ready``) and 0.449 ns of hold
+(``s_axi_*`` outputs) at the slow corner, and 2.841 ns of setup
+(``vis_ready``) and 0.153 ns of hold (``scan_out[3]``) at the fast corner.
+In the release 1.1 run itself the check balanced to the mean over every
+sink, and its worst slack was 0.727 ns of setup at the slow corner and
+2.846 ns of setup and 0.156 ns of hold at the fast corner.
 
 The tables of this section and of the models' limits come from ``make
 views`` inside the ``make signoff`` run of release 1.1 (``9eb194c``,
 ``runs/r5-release-1.1.rst``), on the flow variant ``base_eco``. Every check
-of the views passed there. Release 1.0 had long port nets, and its fast
-model was 15.5 ps off flat timing at ``vis_data[25]``. Each port now has its
-buffer at the pin, and the largest difference of any arc is 1.0 ps.
+of the views passed there. The integration slacks in the models' limits are
+the exception. They come from the integration check balanced to the register
+mean, run on the same views with the report of the Clocks section. Release
+1.0 had long port nets, and its fast model was 15.5 ps off flat timing at
+``vis_data[25]``. Each port now has its buffer at the pin, and the largest
+difference of any arc is 1.0 ps.

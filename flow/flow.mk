@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 PLACED_DATABASE ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: synth floorplan place cts route final gds unit-report ci-flow check-placed \
-  check-floorplan test-placed test-floorplan report-timing
+  check-floorplan test-placed test-floorplan report-timing tree-report
 
 # Stages, each saving its database under build/flow
 synth:
@@ -90,3 +90,23 @@ report-timing:
 	REPORT_DATABASE=$(FLOW_RESULTS)/$(REPORT_STAGE).odb REPORT_SDC=$(FLOW_RESULTS)/$(REPORT_STAGE).sdc \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
 	  > /dev/null 2>&1; grep -v "^read_liberty\|^\[INFO ODB" $(FLOW_LOGS)/report_$(REPORT_STAGE).log
+
+# Clock tree before timing repair: cells, insertion delay by sink group at
+# both corners, power at typ with the workload's activity from sign-off,
+# and the hold misses by group
+TREE_DATABASE ?= $(FLOW_RESULTS)/4_1_tree.odb
+TREE_ACTIVITY ?= $(CURDIR)/build/signoff/lagcorr/activity/activity.tcl
+TREE_OUT ?= $(CURDIR)/build/tree/$(FLOW_VARIANT)
+TREE_RUN = PROJECT_HOME=$(CURDIR) TREE_DB=$(TREE_DATABASE) \
+  openroad -no_init -no_splash -threads 2 -exit flow/tree_report.tcl
+
+tree-report:
+	@test -f $(TREE_DATABASE) || { echo "tree-report: FAIL, no $(TREE_DATABASE)"; exit 1; }
+	@test -f $(TREE_ACTIVITY) || { echo "tree-report: FAIL, no activity $(TREE_ACTIVITY); run sign-off's activity check first"; exit 1; }
+	mkdir -p $(TREE_OUT)
+	TREE_CORNER=slow TREE_REPORT=$(TREE_OUT)/slow.rpt $(TREE_RUN) > $(TREE_OUT)/slow.log 2>&1 & \
+	TREE_CORNER=fast TREE_REPORT=$(TREE_OUT)/fast.rpt $(TREE_RUN) > $(TREE_OUT)/fast.log 2>&1 & \
+	TREE_CORNER=typ TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_REPORT=$(TREE_OUT)/typ.rpt $(TREE_RUN) > $(TREE_OUT)/typ.log 2>&1 & \
+	TREE_CORNER=fast TREE_HOLD=1 TREE_REPORT=$(TREE_OUT)/hold.rpt $(TREE_RUN) > $(TREE_OUT)/hold.log 2>&1 & \
+	status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
+	grep -h "^tree_report" $(TREE_OUT)/slow.log $(TREE_OUT)/typ.log $(TREE_OUT)/hold.log; exit $$status

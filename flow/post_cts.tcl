@@ -85,6 +85,10 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the tree before timing repair, for the tree report's hold list
+detailed_placement
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Read the constraints again now that the tree is built, so that the port
 # budgets count from the tree's mean arrival at the registers.
 set ::clock_tree_built 1

@@ -298,30 +298,39 @@ foreach inst [$block getInsts] {
 }
 puts "check_integration: $straps_checked TopMetal1 straps checked against [expr {[llength $rows] / 3}] TopMetal2 straps"
 
-# Take the mean insertion delay of each clock at this corner from the block's report
+# Take the mean register arrival of each clock at this corner from the
+# block's report. A report without that column fails rather than fall back
+# to the mean over every sink, which the clock gates and memories pull early.
 set input [open $views/insertion_delay.rpt]
 set report [read $input]
 close $input
 set insertion [dict create]
 set section ""
+set labelled 0
 foreach line [split $report \n] {
   if {[regexp {^Clock insertion delay of lagcorr, (\w+) corner} $line -> section]} {
+    set labelled 0
     continue
   }
-  if {$section eq $corner && [regexp {^(clk|aclk)\s+\d+\s+\d+\s+\d+\s+\d+\s+\S+\s+\S+\s+(\S+)} $line -> clock mean]} {
+  if {[regexp {^clock\s.*\sregister mean$} $line]} {
+    set labelled 1
+    continue
+  }
+  if {$section eq $corner && $labelled &&
+      [regexp {^(clk|aclk)\s+\d+\s+\d+\s+\d+\s+\d+(?:\s+-?[\d.]+){6}\s+(-?[\d.]+)$} $line -> clock mean]} {
     dict set insertion $clock $mean
   }
 }
 foreach clock {clk aclk} {
   if {![dict exists $insertion $clock]} {
-    fail "insertion_delay.rpt gives no mean for $clock at the $corner corner"
+    fail "insertion_delay.rpt gives no register mean for $clock at the $corner corner"
   }
 }
-puts "check_integration: mean insertion delay clk [dict get $insertion clk] ns, aclk [dict get $insertion aclk] ns"
+puts "check_integration: mean register arrival clk [dict get $insertion clk] ns, aclk [dict get $insertion aclk] ns"
 
 # Constrain the chip side with the specification's clocks, uncertainty,
 # derates, drivers and loads, and each port's budget outside the block. The
-# chip's registers are balanced to the block's mean insertion delay, which
+# chip's registers are balanced to the block's mean register arrival, which
 # moves every budget by that much against the clock at the block's pin.
 create_clock -name clk -period 8.696 [get_ports clk]
 create_clock -name aclk -period 17.392 [get_ports aclk]

@@ -133,9 +133,9 @@ foreach clock {clk aclk} {
 }
 
 # Latency of every sink, from the port after its driver
-proc arrival {pin_name inverted} {
+proc arrival {pin_name inverted {side max}} {
   set edge [expr {$inverted ? "fall" : "rise"}]
-  set value [get_property [get_pins $pin_name] arrival_max_$edge]
+  set value [get_property [get_pins $pin_name] arrival_${side}_$edge]
   if {![string is double -strict $value]} {
     error "insertion_delay: no clock arrival at $pin_name"
   }
@@ -149,8 +149,8 @@ puts $report "Database: [file normalize $database]"
 puts $report "Parasitics: extracted from the routed wires (OpenRCX, IHP SG13G2 rules)"
 puts $report "Timing: constraints in functional mode, clocks propagated, no OCV derates"
 puts $report ""
-puts $report [format "%-6s %6s %9s %6s %6s %8s %8s %8s %8s %8s %10s" \
-  clock sinks registers gates macros "port ns" "min ns" "mean ns" "max ns" "skew ns" "leaf skew"]
+puts $report [format "%-6s %6s %9s %6s %6s %8s %8s %8s %8s %8s %10s %14s" \
+  clock sinks registers gates macros "port ns" "min ns" "mean ns" "max ns" "skew ns" "leaf skew" "register mean"]
 
 set failed 0
 set details {}
@@ -177,11 +177,27 @@ foreach clock {clk aclk} {
     if {[lindex $item 1] eq "gate"} { continue } else { lindex $item 2 }
   }]
   set leaf_skew [expr {[tcl::mathfunc::max {*}$leaves] - [tcl::mathfunc::min {*}$leaves]}]
-  puts $report [format "%-6s %6d %9d %6d %6d %8.3f %8.3f %8.3f %8.3f %8.3f %10.3f" \
+
+  # Average the registers alone, midway between early and late arrival,
+  # because the port budgets count from that mean
+  set registers [lmap sink [dict get $sinks $clock] {
+    lassign $sink pin_name kind inverted
+    if {$kind ne "register"} { continue }
+    expr {([arrival $pin_name $inverted min] + [arrival $pin_name $inverted max]) / 2 - $port_delay}
+  }]
+  if {[llength $registers] == 0} {
+    puts "insertion_delay: FAIL, no registers on $clock"
+    exit 1
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+
+  puts $report [format "%-6s %6d %9d %6d %6d %8.3f %8.3f %8.3f %8.3f %8.3f %10.3f %14.3f" \
     $clock [llength $values] [dict get $kinds register] [dict get $kinds gate] \
-    [dict get $kinds macro] $port_delay $minimum $mean $maximum [expr {$maximum - $minimum}] $leaf_skew]
-  puts [format "insertion_delay: %s at the %s corner, %d sinks, min %.3f mean %.3f max %.3f skew %.3f ns" \
-    $clock $corner [llength $values] $minimum $mean $maximum [expr {$maximum - $minimum}]]
+    [dict get $kinds macro] $port_delay $minimum $mean $maximum [expr {$maximum - $minimum}] $leaf_skew \
+    $register_mean]
+  puts [format "insertion_delay: %s at the %s corner, %d sinks, min %.3f mean %.3f max %.3f skew %.3f ns,\
+    register mean %.3f ns" $clock $corner [llength $values] $minimum $mean $maximum \
+    [expr {$maximum - $minimum}] $register_mean]
 
   if {[dict get $kinds logic] > 0} {
     puts "insertion_delay: FAIL, $clock reaches [dict get $kinds logic] logic inputs"
@@ -208,6 +224,10 @@ puts $report "the port driver that the constraints assume and of the wire to the
 puts $report "cell, which is left out because the chip's clock tree owns the driver."
 puts $report "The leaf skew leaves out the clock gates' inputs, which sit upstream of"
 puts $report "their registers."
+puts $report "The register mean averages the registers' clock pins alone, without the"
+puts $report "clock gates and the memories, midway between early and late arrival."
+puts $report "The port budgets count from this mean, so the chip's registers that"
+puts $report "exchange data with the block are balanced to it."
 if {$corner eq "slow"} {
   puts $report [format "The maximum at the slow corner may be at most %.3f ns: %s." \
     $limit [expr {$failed ? "missed" : "met"}]]

@@ -64,11 +64,14 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 
-# Clock tree: the kit's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export CTS_LEAF_BUFFER = sg13g2_buf_16
+# Clock tree, planned in the design notes (Clock tree): leaves of at most 8
+# sinks within 60 um, the kit's fanout limit, and buf_4 throughout with a
+# repeater every 300 um. The builder's arguments replace its other settings.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -buf_list sg13g2_buf_4 \
+  -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_BRANCH_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/post_cts.tcl
 

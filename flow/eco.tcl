@@ -172,11 +172,11 @@ foreach inst [$block getInsts] {
 
 # Give a clock buffer of its own to each register that the tree left on a
 # trunk net. Its clock pin sees the trunk's slew, which can exceed the 150 ps
-# that sign-off allows at the typical corner. A leaf pin has under 0.1 ns at
-# the slow corner, and the typical corner reads about 0.85 times the slow one,
-# so 0.12 ns at the slow corner marks a pin off the leaves.
+# that sign-off allows at the typical corner. The buf_4 leaves give up to
+# 0.14 ns at the slow corner (0.19 ns at an SRAM's clock pin), which the
+# typical corner reads at two thirds, so 0.19 ns marks a pin off the leaves.
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.12} continue
+  if {[get_property $pin slew_max] <= 0.19} continue
   set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
     -location [lmap coordinate $location {expr {$coordinate / double($dbu)}}] \

@@ -87,92 +87,157 @@ foreach net [$block getNets] {
   }
 }
 
-# Delay the aclk tree to the clk registers' mean arrival. The tree builder
-# balances each clock on its own, and aclk's small tree ends about 0.3 ns
-# before clk's, which every path from aclk into clk pays in hold buffers.
-# Buffers of the tree's own type go ahead of the aclk root, one at a time,
-# while the next one brings the two means closer.
+# Balance every register group of both clocks to the mean of the registers
+# behind the clock gates. The tree builder balances each clock on its own,
+# and its estimate of the gates' sub-trees spreads their registers over
+# 0.7 ns at the slow corner, with the ungated and the aclk registers at
+# other means. A group that ends early gets buffers ahead of its root or
+# gate, and a gate or branch that ends late is fed from an earlier level.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-proc register_mean {clock} {
-  set pins [all_registers -clock $clock -clock_pins]
+
+proc clock_pins_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
-set aclk_port [$block findBTerm aclk]
-estimate_parasitics -placement
-set offset [expr {[register_mean clk] - [register_mean aclk]}]
-puts [format "post_cts: aclk registers %.3f ns ahead of clk registers" $offset]
-set balance_buffers 0
-while {$balance_buffers < 12} {
-  if {$balance_buffers == 0 ? $offset < 0.05 : $offset < $step / 2} {
-    break
-  }
-  set root_loads [lmap iterm [[$aclk_port getNet] getITerms] {
-    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
-  }]
-  set root [[lindex [[$aclk_port getNet] getITerms] 0] getInst]
-  set location [lmap coordinate [$root getLocation] {expr {$coordinate / double($dbu)}}]
-  insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [get_pins $root_loads] \
-    -location $location -buffer_name clkbuf_balance -net_name clknet_balance
-  incr balance_buffers
-  estimate_parasitics -placement
-  set previous $offset
-  set offset [expr {[register_mean clk] - [register_mean aclk]}]
-  set step [expr {$previous - $offset}]
-  puts [format "post_cts: aclk registers %.3f ns ahead of clk registers after %d buffers" $offset $balance_buffers]
+
+proc arrival_at {inst input} {
+  get_property [get_pins "[$inst getName]/$input"] arrival_max_rise
 }
+
+# Hang an instance's clock input on the level above it that brings the
+# registers below it nearest the target. A level with eight loads is full.
+proc feed_from_best_level {inst input pins target move} {
+  set iterm [$inst findITerm $input]
+  set path_delay [expr {[mean_arrival $pins] - [arrival_at $inst $input]}]
+  set best_net [$iterm getNet]
+  set best_error [expr {abs([mean_arrival $pins] - $target)}]
+  set net $best_net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+    set net [[$driver_inst findITerm A] getNet]
+    set error [expr {abs([arrival_at $driver_inst A] + $path_delay - $target)}]
+    set loads [llength [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]]
+    if {$error < $best_error && $loads < 8} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  if {$best_net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best_net
+    if {$move} {
+      $inst setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "post_cts: %s fed from %s, registers %.3f ns off the target" \
+    [$inst getName] [$best_net getName] [expr {[mean_arrival $pins] - $target}]]
+}
+
+# Put buffers ahead of a tree's root, one at a time, while the next one
+# brings its registers' mean closer to the target
+proc delay_root {root_iterm pins target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  set offset [expr {$target - [mean_arrival $pins]}]
+  while {$inserted < 12} {
+    if {$inserted == 0 ? $offset < 0.05 : $offset < $step / 2} break
+    set root_pin "[[$root_iterm getInst] getName]/[[$root_iterm getMTerm] getName]"
+    set location [lmap coordinate [[$root_iterm getInst] getLocation] {expr {$coordinate / double($dbu)}}]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [get_pins $root_pin] \
+      -location $location -buffer_name clkbuf_balance -net_name clknet_balance
+    incr inserted
+    estimate_parasitics -placement
+    set previous $offset
+    set offset [expr {$target - [mean_arrival $pins]}]
+    set step [expr {$previous - $offset}]
+  }
+  puts [format "post_cts: %d buffers ahead of %s, registers %.3f ns off the target" \
+    $inserted [[$root_iterm getInst] getName] [expr {-$offset}]]
+  return $inserted
+}
+
+estimate_parasitics -placement
+
+# Gates whose registers end more than 0.1 ns from the median gate's
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    set pins [clock_pins_below [[$inst findITerm GCLK] getNet]]
+    lappend gates [list $inst $pins [mean_arrival $pins]]
+  }
+}
+set means [lsort -real [lmap gate $gates {lindex $gate 2}]]
+set median [lindex $means [expr {[llength $means] / 2}]]
+puts [format "post_cts: %d clock gates, registers below them from %.3f to %.3f ns, median %.3f ns" \
+  [llength $gates] [lindex $means 0] [lindex $means end] $median]
+set gate_buffers 0
+foreach gate $gates {
+  lassign $gate inst pins mean
+  if {$mean > $median + 0.1} {
+    feed_from_best_level $inst CLK $pins $median 0
+  } elseif {$mean < $median - 0.1} {
+    incr gate_buffers [delay_root [$inst findITerm CLK] $pins $median]
+  }
+}
+set gated_pins {}
+foreach gate $gates {
+  lappend gated_pins {*}[lindex $gate 1]
+}
+set target [mean_arrival $gated_pins]
+puts [format "post_cts: target %.3f ns, the mean of the %d registers behind gates" $target [llength $gated_pins]]
+
+# Ungated clk registers and aclk's registers
+set regs_net [$block findNet clk_regs]
+set regs_root [[$regs_net getFirstOutput] getInst]
+set balance_buffers [delay_root [$regs_root findITerm A] [clock_pins_below $regs_net] $target]
+set aclk_net [[$block findBTerm aclk] getNet]
+set aclk_root [[lindex [lmap iterm [$aclk_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getInst]
+incr balance_buffers [delay_root [$aclk_root findITerm A] [clock_pins_below $aclk_net] $target]
 foreach net [$block getNets] {
   if {[string match clknet_balance* [$net getName]]} {
     $net setSigType CLOCK
   }
 }
-puts "post_cts: $balance_buffers buffers ahead of the aclk tree"
+puts "post_cts: $balance_buffers balance buffers at the roots, $gate_buffers ahead of clock gates"
 
-# Feed each distant group's branch from the level of the tree that brings
-# the group closest to its clock's register mean. Hung from a leaf net,
-# the long branch puts the group up to 0.6 ns after the other registers,
-# over the insertion limit once aclk is delayed.
+# Distant groups on a branch of their own
 foreach leaf $far_leaves {
-  set branch [[[$leaf findITerm A] getNet] getFirstOutput]
-  set branch_inst [$branch getInst]
-  set sink [lindex [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else continue
-  }] 0]
-  set sink_pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-  set clock [get_property [lindex [get_property $sink_pin clocks] 0] full_name]
-  set target [register_mean $clock]
-  set branch_pin [get_pins "[$branch_inst getName]/A"]
-  set path_delay [expr {[get_property $sink_pin arrival_max_rise] - [get_property $branch_pin arrival_max_rise]}]
-  set best_net [[$branch_inst findITerm A] getNet]
-  set best_error [expr {abs([get_property $branch_pin arrival_max_rise] + $path_delay - $target)}]
-  set net $best_net
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    set error [expr {abs([get_property [get_pins "[[$driver getInst] getName]/A"] arrival_max_rise] + \
-      $path_delay - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_net $net
-    }
-  }
-  if {$best_net ne [[$branch_inst findITerm A] getNet]} {
-    [$branch_inst findITerm A] disconnect
-    [$branch_inst findITerm A] connect $best_net
-    set driver [$best_net getFirstOutput]
-    if {$driver ne "NULL"} {
-      $branch_inst setLocation {*}[[$driver getInst] getLocation]
-    }
-    estimate_parasitics -placement
-  }
-  puts [format "post_cts: branch %s fed from %s, %.3f ns from the %s register mean" \
-    [$branch_inst getName] [$best_net getName] $best_error $clock]
+  set branch [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+  feed_from_best_level $branch A [clock_pins_below [[$leaf findITerm X] getNet]] $target 1
 }
 
 # Keep the tree before timing repair, for the tree report's hold list

@@ -98,7 +98,7 @@ foreach clock {clk aclk} {
 }
 
 proc role_of {name} {
-  foreach {pattern role} {clkbuf_single* single clkbuf_leaf* leaf delaybuf* delay clkload* dummy
+  foreach {pattern role} {clkbuf_single* single clkbuf_balance* balance clkbuf_leaf* leaf delaybuf* delay clkload* dummy
                           clkbuf_regs* root clkbuf_* tree} {
     if {[string match $pattern $name]} { return $role }
   }
@@ -126,7 +126,7 @@ puts $report "Clock-network cells by master:"
 foreach key [lsort [dict keys $by_master]] {
   puts $report [format "  %-22s %6d" $key [dict get $by_master $key]]
 }
-puts $report "By role, group and master (role: leaf, tree, root, delay = balancing, dummy = load, single = post_cts, gate):"
+puts $report "By role, group and master (leaf, tree, root and delay from the builder, dummy loads, single and balance from post_cts, gate):"
 foreach key [lsort [dict keys $by_role]] {
   puts $report [format "  %-40s %6d" $key [dict get $by_role $key]]
 }

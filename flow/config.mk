@@ -72,6 +72,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 export CTS_LEAF_BUFFER = sg13g2_buf_4
 export CTS_BRANCH_BUFFER = sg13g2_buf_16
+export CTS_LONG_NET_BUFFER = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_HOME)/flow/post_cts.tcl
 

@@ -87,6 +87,73 @@ foreach net [$block getNets] {
   }
 }
 
+# Give a larger buffer to each tree buffer with a load over 250 um away.
+# Such a branch crosses or skirts an SRAM row, and global routing gives it
+# three times the load that the placement estimate reads, up to 0.35 pF on
+# a buf_4 at the slow corner, which made the latest registers 1 ns late.
+set long_net_buffer [[ord::get_db] findMaster $::env(CTS_LONG_NET_BUFFER)]
+set resized 0
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne $::env(CTS_LEAF_BUFFER)} continue
+  lassign [$inst getLocation] driver_x driver_y
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set farthest 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest > 250 * $dbu} {
+    $inst swapMaster $long_net_buffer
+    incr resized
+  }
+  if {[llength $loads] > 8} {
+    lappend crowded $net
+  }
+}
+puts "post_cts: $resized tree buffers with a load over 250 um away made $::env(CTS_LONG_NET_BUFFER)"
+
+# Split a tree net with more than 8 loads, the library's fanout limit,
+# into halves by location, each behind a buffer of its own. At a 300 um
+# repeater distance the builder drives the 16 leaves of a sample buffer
+# gate's tree from one buffer.
+proc split_loads {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+  set high [lmap item [lrange $sorted $half end] {lindex $item 0}]
+  return [concat [split_loads $low] [split_loads $high]]
+}
+set split_buffers 0
+foreach net $crowded {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach group [split_loads $loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]] / [llength $group] / double($dbu)}]
+    set names [lmap iterm $group {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins [get_pins $names] \
+      -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+    incr split_buffers
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clknet_split* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "post_cts: [llength $crowded] tree nets over 8 loads split behind $split_buffers buffers"
+
 # Balance every register group of both clocks to the mean of the registers
 # behind the clock gates. The tree builder balances each clock on its own,
 # and its estimate of the gates' sub-trees spreads their registers over

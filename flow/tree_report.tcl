@@ -46,8 +46,20 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
   }
   source $::env(PROJECT_HOME)/flow/set_rc.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement with the flow's layer values"
+  if {[info exists ::env(TREE_ROUTE)] && $::env(TREE_ROUTE) eq "1"} {
+    # Route globally as the flow does, because the placement estimate reads
+    # the clock's longest nets at a third of their routed load
+    set ::env(MIN_ROUTING_LAYER) Metal2
+    set ::env(MAX_ROUTING_LAYER) Metal5
+    source $::env(PROJECT_HOME)/flow/fastroute.tcl
+    source $::env(PROJECT_HOME)/flow/pre_global_route.tcl
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routes with the flow's layer values"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement with the flow's layer values"
+  }
 }
 
 # Walk the trees from the ports. A sink's group is sram, gates, array,
@@ -134,6 +146,32 @@ puts $report "By level from the port (a clock gate counts as a level):"
 foreach key [lsort -dictionary [dict keys $by_level]] {
   puts $report [format "  level %-30s %6d" $key [dict get $by_level $key]]
 }
+puts $report ""
+
+# Largest fanout of a clock-network cell and the worst slew at a sink
+set worst_fanout 0
+dict for {name info} $buffers {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [llength [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]]
+    if {$loads > $worst_fanout} {
+      set worst_fanout $loads
+      set worst_fanout_cell $name
+    }
+  }
+}
+set worst_slew 0
+dict for {pin info} $sink_group {
+  set slew [get_property [get_pins $pin] slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $pin
+  }
+}
+puts $report [format "Largest fanout in the tree: %d (%s); worst sink slew %.3f ns (%s)" \
+  $worst_fanout $worst_fanout_cell $worst_slew $worst_slew_pin]
+puts [format "tree_report: %s fanout %d, sink slew %.3f ns" $corner $worst_fanout $worst_slew]
 puts $report ""
 
 # Insertion delay of each sink group, from the port
@@ -229,6 +267,52 @@ if {$corner eq "typ" && [info exists ::env(TREE_ACTIVITY)] && $::env(TREE_ACTIVI
   }
   puts [format "tree_report: power %.2f mW, clock network %.2f mW" [expr {$total * 1e3}] [expr {$clock_power * 1e3}]]
   puts $report ""
+}
+
+# Count the repair's hold buffers by the group of the first endpoint that
+# each one reaches, through other buffers and gates
+set hold_groups [dict create]
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  incr hold_count
+  set group other
+  set pending [list $inst]
+  set seen 0
+  while {[llength $pending] > 0 && [incr seen] < 200 && $group eq "other"} {
+    set pending [lassign $pending current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if {[$master isBlock]} {
+          set group sram
+        } elseif {[$master isSequential] && [$load_inst findITerm GCLK] eq "NULL"} {
+          set key "[$load_inst getName]/CLK"
+          if {[dict exists $sink_group $key]} {
+            set group [lindex [dict get $sink_group $key] 0]
+          }
+        } else {
+          lappend pending $load_inst
+          continue
+        }
+        break
+      }
+      if {$group ne "other"} break
+    }
+  }
+  dict incr hold_groups $group
+}
+if {$hold_count > 0} {
+  puts $report "Hold buffers of the flow's repair by the group of the first endpoint they reach:"
+  foreach group [lsort [dict keys $hold_groups]] {
+    puts $report [format "  %-8s %6d" $group [dict get $hold_groups $group]]
+  }
+  puts $report "  in all: $hold_count"
+  puts $report ""
+  puts "tree_report: $corner $hold_count hold buffers"
 }
 
 # Hold misses by launching and capturing group, before hold repair

@@ -406,6 +406,108 @@ Setup uncertainty is 0.26 ns and hold 50 ps, with 5% OCV at the slow
 clock gates, OCV and uncertainty must come within 5% of the period (WNS no
 worse than -0.43 ns) before routing starts.
 
+Clock tree
+----------
+
+After the registers themselves, the clock network is the largest user of
+power in the block, so the tree is built from the smallest buffer that meets
+the clock slew limit, and it is balanced between its sink groups and not
+only within each clock. Every group has the same latency target, the mean
+arrival of the registers behind the clock gates (called T below). The two
+clocks leave the chip's generator with aligned rising edges, and every group
+exchanges data with the others within one period, so no skew between groups
+is planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink group
+     - Sinks
+     - Reached through
+     - Latency target
+   * - Array registers
+     - 1,664
+     - 64 clock gates, 26 registers each
+     - T
+   * - Sample buffer registers
+     - 128
+     - 2 clock gates, 64 registers each
+     - T
+   * - Other ``clk`` registers
+     - 1,568
+     - the register tree of ``clk``
+     - T
+   * - ``aclk`` registers
+     - 176
+     - the tree of ``aclk``
+     - T
+   * - Clock gates
+     - 66
+     - the macro tree of ``clk``
+     - T less the gate and its sub-tree, about 0.55 ns at the slow corner
+   * - SRAM clock pins
+     - 10
+     - the macro tree of ``clk``
+     - as the tree builder balances them, up to 0.2 ns before T
+
+The SRAM clock pins are left where the tree builder's own latency balancing
+puts them. A pin that is early helps the read path, which binds (6.6 ns
+access), and the write side has 5 ns of setup to spare. The write side needs
+hold buffers in any case, because the macros' hold time is 0.34 ns at the
+fast corner.
+
+The tree is built from ``sg13g2_buf_4``: the root, the repeaters, the
+branch points, the leaves and the tree builder's delay buffers. A leaf drives
+at most 8 sinks, the library's default fanout limit, which binds the tree
+too, within a cluster 60 um across. Its load is 8 clock pins of about
+2.9 fF and about 90 um of wire, near 40 fF, which a ``buf_4`` drives with
+0.06 to 0.14 ns of slew at the slow corner and under 0.09 ns at the typical
+corner, against the 150 ps that sign-off allows. A ``buf_16`` takes four
+times the internal energy of a ``buf_4`` per cycle (0.153 against 0.038 pJ at
+the typical corner) and has 4.6 times its input capacitance (17.0 against
+3.7 fF). A ``buf_2`` leaf saves about 0.6 mW more, but its slew reaches
+0.2 ns at the slow corner. A repeater goes every 300 um, where a ``buf_4``
+drives about 60 fF of Metal4 or Metal5 and the next buffer. Two kinds of
+buffer are larger: a ``buf_8`` drives each branch with a load over 250 um
+away, and a ``buf_16`` the branch to a distant group, the ``aclk`` reset
+synchronizer beside the ``aclk`` pin, over about 1,000 um.
+
+The tree builder balances each clock on its own and treats a clock gate as a
+sink. With ``buf_4`` its latency balancing leaves the array registers spread
+over 0.7 ns at the slow corner, although the gates' sub-trees differ by
+under 50 ps (tree run t17 in ``runs/r6-release-1.2.rst``). It places the
+branch points of its H-trees without regard to the SRAM rows, so some
+branches run from the 40 um channel between two lanes to leaves beyond the
+next row. Judge the tree from the global-route reports of ``make
+tree-report``, because the placement estimate misses those detours. The
+flow therefore finishes the tree after the builder (``flow/post_cts.tcl``),
+in this order:
+
+#. Each register that the builder leaves on an upper net, or over 200 um
+   from its leaf, gets a leaf buffer of its own.
+#. A tree buffer with a load over 250 um away becomes a ``buf_8``. Such a
+   branch crosses or skirts one of the lanes' SRAM rows, and global routing
+   gives it about three times the load that the placement estimate reads.
+#. A tree net with more than 8 loads is split in two by location, each half
+   behind a ``buf_4``. At a 300 um repeater distance the builder drives the
+   16 leaves of a sample buffer gate's tree from one buffer.
+#. A clock gate whose registers end more than 0.1 ns after the median gate's
+   is fed from the earlier level of the tree that brings them nearest the
+   median. One that ends more than 0.1 ns early gets buffers ahead of its
+   clock pin.
+#. The ungated register tree of ``clk`` and the tree of ``aclk`` get buffers
+   ahead of their roots until their means are within half a buffer of T.
+#. The branch to a distant group is fed from the level of the tree that
+   brings the group nearest T.
+
+The flow repairs hold into the SRAMs' inputs with 0.30 ns of clock
+uncertainty, in place of 0.05 ns, and the margin is kept. In release 1.1,
+the hold slack of the 486 timed SRAM inputs fell between the repaired tree
+(wires estimated) and sign-off by 0.10 ns at the median, 0.28 ns at the
+90th percentile and 0.47 ns at most, at the fast corner and counted with
+the same uncertainty. With the margin the lowest ended at +0.081 ns.
+Without it, about half of them would reach the ECO with a hold miss.
+
 Size
 ----
 

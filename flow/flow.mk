@@ -93,7 +93,7 @@ report-timing:
 
 # Clock tree before timing repair: cells, insertion delay by sink group at
 # both corners, power at typ with the workload's activity from sign-off,
-# and the hold misses by group
+# and the hold misses by group, from placement and from global routes
 TREE_DATABASE ?= $(FLOW_RESULTS)/4_1_tree.odb
 TREE_ACTIVITY ?= $(CURDIR)/build/signoff/lagcorr/activity/activity.tcl
 TREE_OUT ?= $(CURDIR)/build/tree/$(FLOW_VARIANT)
@@ -108,5 +108,9 @@ tree-report:
 	TREE_CORNER=fast TREE_REPORT=$(TREE_OUT)/fast.rpt $(TREE_RUN) > $(TREE_OUT)/fast.log 2>&1 & \
 	TREE_CORNER=typ TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_REPORT=$(TREE_OUT)/typ.rpt $(TREE_RUN) > $(TREE_OUT)/typ.log 2>&1 & \
 	TREE_CORNER=fast TREE_HOLD=1 TREE_REPORT=$(TREE_OUT)/hold.rpt $(TREE_RUN) > $(TREE_OUT)/hold.log 2>&1 & \
-	status=0; for job in 1 2 3 4; do wait -n || status=1; done; \
-	grep -h "^tree_report" $(TREE_OUT)/slow.log $(TREE_OUT)/typ.log $(TREE_OUT)/hold.log; exit $$status
+	TREE_CORNER=slow TREE_ROUTE=1 TREE_REPORT=$(TREE_OUT)/route_slow.rpt $(TREE_RUN) > $(TREE_OUT)/route_slow.log 2>&1 & \
+	TREE_CORNER=typ TREE_ROUTE=1 TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_REPORT=$(TREE_OUT)/route_typ.rpt $(TREE_RUN) \
+	  > $(TREE_OUT)/route_typ.log 2>&1 & \
+	status=0; for job in 1 2 3 4 5 6; do wait -n || status=1; done; \
+	grep -h "^tree_report" $(TREE_OUT)/slow.log $(TREE_OUT)/typ.log $(TREE_OUT)/hold.log \
+	  $(TREE_OUT)/route_slow.log $(TREE_OUT)/route_typ.log; exit $$status

@@ -208,6 +208,48 @@ a pin. The integration check of the views found no unconstrained endpoint
 among 880, with a worst slack of +0.727 ns setup and +0.449 ns hold at the
 slow corner and +2.846 ns and +0.156 ns at the fast corner.
 
+Worst paths
+-----------
+
+The worst setup path (functional mode, slow corner) runs from the
+``aclk`` register ``u_axi_regs.run`` to the address of the sample buffer's
+SRAM ``u_sample_buffer.u_buf0``, with 0.234 ns of slack. Its launch clock
+arrives at 1.197 ns and the capture clock at 10.521 ns (one ``clk``
+period on), and the 0.61 ns of uncertainty between the clocks and the
+macro's 0.568 ns setup come off the required time. Of the 9.049 ns of data
+path, 5.537 ns lie in eight hold buffers (``dlygate4sd3_1``, up to 0.811 ns
+each), 1.45 ns in five repeaters and 0.365 ns in the register. The hold
+buffers are there because, at the fast corner, the ``aclk`` registers were
+clocked about 0.3 ns before the ``clk`` registers, and the SRAM input carries
+the flow's 0.30 ns hold margin.
+
+::
+
+   Startpoint: u_axi_regs.run$_SDFFE_PN0P_ (clocked by aclk)
+   Endpoint: u_sample_buffer.u_buf0.u_macro (clocked by clk)
+     1.197  launch clock at the register, 9 stages
+    10.246  data arrival (8 x dlygate4sd3_1: 5.537 ns)
+     9.911  after 0.610 ns of inter-clock uncertainty
+    10.480  data required time (0.568 ns library setup)
+     0.234  slack (MET)
+
+The worst hold path (functional mode, fast corner) is a scan connection
+inside lane 1, from ``u_lane1.read_data[18]`` to the scan input of
+``u_lane1.sum[20]``, with 0.075 ns of slack. Both clocks arrive through 14
+stages, at 0.901 ns and 1.101 ns, and the data path is the register's
+clock-to-output alone (0.162 ns). The 0.2 ns of skew between the two leaves
+is what the path spends.
+
+::
+
+   Startpoint: u_lane1.read_data[18]$_DFF_P_
+   Endpoint: u_lane1.sum[20]$_DFFE_PP_ (SCD)
+     0.901  launch clock, 14 stages
+     1.064  data arrival (clock to Q 0.162 ns)
+     1.101  capture clock, 14 stages
+     0.990  data required time (0.050 uncertainty, -0.062 pessimism, -0.099 library hold)
+     0.075  slack (MET)
+
 Release checks
 --------------
 

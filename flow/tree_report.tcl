@@ -148,13 +148,16 @@ foreach key [lsort -dictionary [dict keys $by_level]] {
 }
 puts $report ""
 
-# Largest fanout of a clock-network cell and the worst slew at a sink
+# Largest fanout of a clock-network cell, antenna diodes left out, and the
+# worst slew at a sink
 set worst_fanout 0
 dict for {name info} $buffers {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set loads [llength [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]]
+    set loads [llength [lmap load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { set load } else continue
+    }]]
     if {$loads > $worst_fanout} {
       set worst_fanout $loads
       set worst_fanout_cell $name

@@ -186,3 +186,40 @@ this table.
      - 0 (router)
      -
      - ``r5-release-1.1.rst``
+   * - ``buf_4`` tree, ``aclk`` delayed (``make signoff``, clean checkout)
+     - ``70dce80``
+     - GDS, full sign-off, SIGNOFF FAIL (clocks, electrical)
+     - 34,838
+     - +0.349 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 55.9%
+     - ``r6-release-1.2.rst``
+   * - ``buf_4`` tree, every group balanced (``make signoff``, clean checkout)
+     - ``1356472``
+     - GDS, full sign-off, SIGNOFF FAIL (clocks, electrical)
+     - 34,697
+     - +0.392 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 55.8%
+     - ``r6-release-1.2.rst``
+   * - release 1.2 (``make signoff``, clean checkout, and ``--release``)
+     - ``faacb06``
+     - GDS, full sign-off, SIGNOFF PASS
+     - 34,551
+     - +0.183 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 55.7%
+     - ``r6-release-1.2.rst``
+
+The tree runs of release 1.2 restart the tree stage alone from release
+1.1's placement. Their table, with clock buffers, power, insertion and hold
+figures from ``make tree-report``, is in ``r6-release-1.2.rst``.

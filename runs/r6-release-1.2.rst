@@ -383,42 +383,57 @@ at 300 um, and the one net over 8 loads is split after the builder.
 Hold buffers
 ------------
 
-``make tree-report`` follows each hold buffer of the repair after the tree
-to the first endpoint that it reaches. Between release 1.1's tree (t0) and
-the balanced tree (t22):
+``make tree-report`` follows each hold buffer to the first endpoint that it
+reaches. After the tree (the repair at the tree stage) and in the released
+database (with those of global routing and the ECO):
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoint group
-     - t0
-     - t22
+     - 1.1, tree (t0)
+     - 1.2, tree
+     - 1.1, release
+     - 1.2, release
    * - SRAM inputs
      - 719
-     - 539
+     - 552
+     - 788
+     - 638
    * - Other ``clk`` registers
      - 305
-     - 238
+     - 228
+     - 343
+     - 312
    * - Array registers
      - 73
-     - 60
+     - 34
+     - 101
+     - 53
    * - Sample buffer registers
      - 9
-     - 32
+     - 2
+     - 20
+     - 2
    * - ``aclk`` registers
      - 51
-     - 136
+     - 112
+     - 56
+     - 123
    * - In all
      - 1,157
-     - 1,005
+     - 928
+     - 1,308
+     - 1,128
 
-Balancing removed the skew between the clocks, but the hold buffers fell by
-only 13%, because the SRAM inputs take over half of them. The macros' hold
-time at the fast corner (0.34 ns) and the flow's SRAM margin make that need,
-and the tree does not change it. Paths from ``clk`` into ``aclk`` now carry
-the 0.40 ns of hold uncertainty between the clocks without the 0.32 ns
-that the early ``aclk`` tree used to give them, so the ``aclk`` registers
-take more.
+Balancing removed the skew between the clocks and within the array, but the
+hold buffers fell by only 14%, because the SRAM inputs take over half of
+them. The macros' hold time at the fast corner (0.34 ns) and the flow's SRAM
+margin make that need, and the tree does not change it. Paths from ``clk``
+into ``aclk`` now carry the 0.40 ns of hold uncertainty between the clocks
+without the 0.32 ns that the early ``aclk`` tree used to give them, so the
+``aclk`` registers take more. The hold buffers draw 0.27 mW in release 1.1,
+so their number matters for area and routing more than for power.
 
 The SRAM margin stays at 0.30 ns. In release 1.1 the hold slack of the 486
 timed SRAM inputs fell between the repaired tree (estimated wires, fast
@@ -426,3 +441,174 @@ corner) and sign-off by 0.10 ns at the median, 0.28 ns at the 90th
 percentile and 0.47 ns at most, counted with the same uncertainty, and the
 lowest ended at +0.081 ns. A margin of 0.05 ns would send about half of them
 to the ECO with a miss.
+
+The run
+-------
+
+``make signoff JOBS=10 FLOW_THREADS=8 ECO_THREADS=8 RECORD=1`` in a clean
+checkout of ``faacb06`` (``build/`` empty) gave SIGNOFF PASS, and every own
+check passed: scan shift, four-state, insertion delay, floorplan and placed
+checks, reset domains, and ``make views`` with ``make views-fails``.
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   SIGNOFF PASS lagcorr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_model: PASS, every setup, hold and clock-to-output arc of lagcorr_fast.lib within 0.015 ns of flat timing
+   views: every check passed
+   views-fails: every bad view failed as expected
+
+The run took 79 min 12 s on this machine (15 cores of an AMD EPYC, 47 GiB),
+with nothing else running beside it but two short tree reports: the flow
+45 min 11 s, the ECO 11 min 51 s, and sign-off with the own checks
+22 min 10 s. Release 1.1's run took 81 min 32 s here (44:23, 13:33 and
+23:36) beside a restart test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``9eb194c``)
+     - Release 1.2 (``faacb06``)
+     - Target of release 1.2
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Workload power (``power_mw``)
+     - 59.44 mW
+     - 46.06 mW
+     - at most 47 mW
+   * - Clock network (``clock_power_mw``)
+     - 22.63 mW
+     - 9.42 mW
+     - at most 10 mW
+   * - Registers, macros, other logic
+     - 18.10, 11.27, 7.45 mW
+     - 17.95, 11.27, 7.42 mW
+     -
+   * - Clock buffers in the release
+     - 986 ``buf_16``, 31 ``buf_8``, 3 ``buf_1``, 1 ``buf_2``
+     - 843 ``buf_4``, 51 ``buf_8``, 1 ``buf_16``
+     -
+   * - Dummy loads (small inverters)
+     - 273
+     - 319
+     -
+   * - Hold buffers: tree, global route, ECO
+     - 1,157, 92, 59 (1,308)
+     - 928, 123, 77 (1,128)
+     -
+   * - Setup, func, slow / typ / fast
+     - +0.234 / +1.904 / +2.718 ns
+     - +0.183 / +1.769 / +2.628 ns
+     - at least 0 at slow
+   * - Hold, func, fast / typ / slow
+     - +0.075 / +0.126 / +0.197 ns
+     - +0.079 / +0.141 / +0.227 ns
+     - at least 0 at fast
+   * - Setup, shift, slow / typ / fast
+     - +16.858 / +18.048 / +18.709 ns
+     - +16.207 / +17.667 / +18.486 ns
+     - at least 0 at slow
+   * - Hold, shift, fast / typ / slow
+     - +0.075 / +0.126 / +0.198 ns
+     - +0.079 / +0.141 / +0.227 ns
+     - at least 0 at fast
+   * - Insertion, slow, ``clk`` (mean / max over every sink)
+     - 1.617 / 1.953 ns
+     - 1.536 / 1.954 ns
+     - at most 2.7 ns
+   * - Insertion, slow, ``aclk``
+     - 0.974 / 1.303 ns
+     - 1.522 / 1.573 ns
+     - at most 2.7 ns
+   * - Insertion, fast, ``clk`` and ``aclk`` (max)
+     - 1.014, 0.623 ns
+     - 0.928, 0.677 ns
+     - reported
+   * - Register mean, slow, ``clk`` / ``aclk``
+     - 1.626 / 0.974 ns
+     - 1.547 / 1.522 ns
+     -
+   * - Skew among registers, slow (sign-off)
+     - 0.487 ns
+     - 0.628 ns
+     -
+   * - Port-register skew, slow, ``clk`` / ``aclk``
+     - 0.358 / 0.344 ns
+     - 0.455 / 0.300 ns
+     - at most 0.5 / 0.52 ns
+   * - Clock slew, typical
+     - 41.4 ps
+     - 86.0 ps
+     - at most 150 ps
+   * - Cells, final; utilization
+     - 34,811; 57.2%
+     - 34,551; 55.7%
+     -
+   * - Static IR drop
+     - 0.17%
+     - 0.14%
+     - at most 3%
+
+The insertion figures come from ``make insertion-delay`` (extracted wires,
+no derates), the skews and slews from sign-off's ``clocks`` check. The
+``aclk`` registers now sit 25 ps from the ``clk`` registers at the slow
+corner where they sat 0.65 ns early, and the flow's balance steps put 9
+clock gates on an earlier level, 20 buffers ahead of others and 5 ahead of
+the ``aclk`` root. What ``flow/post_cts.tcl`` still does after the builder:
+12 leaf buffers and 1 ``buf_16`` branch for registers on upper nets, 51
+buffers made ``buf_8``, one net split behind 2 buffers, and the balance
+buffers above (179 s of the tree stage's 4 min 6 s).
+
+The port-register skew of ``clk`` at the slow corner, 0.455 ns against the
+bound of 0.5 ns, is the figure with the least room. Its latest register is
+``u_vis_output.vis_data[16]`` at 2.204 ns against a mean of 1.748 ns, at
+(1408, 1036) um in the channel between the SRAMs of lanes 0 and 1, the
+region whose branches the global route lengthens.
+
+Worst paths
+-----------
+
+The worst setup path (functional mode, slow corner) enters at ``vis_ready``
+and ends at ``u_vis_output.vis_data[29]``, with 0.183 ns of slack. The
+input budget of 4.35 ns counts from the reference register that the
+constraints choose near the mean arrival (1.836 ns). Of the 3.33 ns inside
+the block, the port's buffer (``buf_2``, 351 fF, 1.12 ns of slew) takes
+0.773 ns and the two gates after it 1.53 ns.
+
+::
+
+   Startpoint: vis_ready (input port clocked by clk)
+   Endpoint: u_vis_output.vis_data[29]$_DFFE_PN0P_
+     6.186  input external delay (1.836 reference arrival + 4.350 budget)
+     6.965  input4820/X (sg13g2_buf_2, 351 fF)
+     8.491  _23161_ nand2b_1, _23162_ nand2_1
+     9.515  data arrival (2 repeaters and a mux2)
+    10.310  capture clock, 9 stages
+     9.698  data required time (0.260 uncertainty, 0.352 library setup)
+     0.183  slack (MET)
+
+The worst hold path (functional mode, fast corner) runs from the ``clk``
+register ``u_pass_scheduler.block_count[2]`` to the ``aclk`` register
+``u_axi_regs.rdata[2]``, with 0.079 ns of slack. Both clocks arrive within
+60 ps (0.654 and 0.714 ns), and the 0.40 ns of hold uncertainty between the
+clocks is what the 0.438 ns data path pays for.
+
+::
+
+   Startpoint: u_pass_scheduler.block_count[2]$_SDFF_PN0_ (clocked by clk)
+   Endpoint: u_axi_regs.rdata[2]$_SDFFE_PN0P_ (clocked by aclk)
+     0.654  launch clock, 9 stages
+     1.092  data arrival (clock to Q 0.159 ns, five gates)
+     0.714  capture clock, 10 stages
+     1.013  data required time (0.400 inter-clock uncertainty, -0.101 library hold)
+     0.079  slack (MET)
+
+The ECO added 77 hold buffers, 12 wire repeaters and 1 load buffer
+(``buf_8``), 2 fanout buffers (``buf_1``), 1 SRAM-input buffer and 23
+antenna diodes, and no clock-pin buffer.

@@ -210,7 +210,7 @@ this table.
      - ``r6-release-1.2.rst``
    * - release 1.2 (``make signoff``, clean checkout, and ``--release``)
      - ``faacb06``
-     - GDS, full sign-off, SIGNOFF PASS
+     - GDS, full sign-off, SIGNOFF PASS, release bars passed
      - 34,551
      - +0.183 (sign-off)
      - 0

@@ -571,6 +571,20 @@ bound of 0.5 ns, is the figure with the least room. Its latest register is
 (1408, 1036) um in the channel between the SRAMs of lanes 0 and 1, the
 region whose branches the global route lengthens.
 
+Release checks
+--------------
+
+``signoff run signoff/lagcorr.toml --release -j 6 -D flow_variant=base_eco
+--out build/signoff/release`` on the same database, in the same checkout,
+gave SIGNOFF PASS with the release bars (30 checks passed, 15 min 23 s).
+
+::
+
+   PASS  lvs          11 of 11 items passed, 725 s
+   PASS  drc          3 of 3 items passed, 917 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS lagcorr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Worst paths
 -----------
 

@@ -16,7 +16,8 @@ The block is **signed off** as release 1.2. `make signoff JOBS=10
 FLOW_THREADS=8 ECO_THREADS=8 RECORD=1`, run end to end as one command in a
 clean checkout of `faacb06` with `build/` empty, gave SIGNOFF PASS at the
 frozen outline, and every one of the project's own checks passed, the
-hand-off views' checks included. The figures below are of that run
+hand-off views' checks included, and the same database passed `signoff run
+--release`. The figures below are of that run
 (`runs/r6-release-1.2.rst`). Later commits change only documents, records
 and the `make tree-report` target.
 
@@ -79,7 +80,7 @@ checked against.
 |---|---|---|---|
 | 1.0 | `e34b22d` | SIGNOFF PASS, release bars passed; the fast model missed flat timing by 15.5 ps at `vis_data[25]` | first release of the full-size block with scan, clock tree, ECO and hand-off views |
 | 1.1 | `9eb194c` | SIGNOFF PASS, release bars passed, every own check passed | port buffers at their pins, so the models match flat timing; Metal5 estimated at its extracted capacitance |
-| 1.2 | `faacb06` | SIGNOFF PASS, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW |
+| 1.2 | `faacb06` | SIGNOFF PASS, release bars passed, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW |
 
 Each release rebuilds from its own commit with the same command.
 

@@ -5,8 +5,8 @@ These notes tell you how to place and connect the four ``lagcorr`` instances
 in the SoC from the hand-off views alone. The block is a hard macro with its
 own clock tree, power grid and timing views, and you should need no timing
 exception of your own to close it. Every figure below comes from the release
-database of version 1.1 (the ``make signoff`` run at ``9eb194c``, recorded in
-``runs/r5-release-1.1.rst``) unless it names another run.
+database of version 1.2 (the ``make signoff`` run at ``faacb06``, recorded in
+``runs/r6-release-1.2.rst``) unless it names another run.
 
 Views
 -----
@@ -15,7 +15,7 @@ Views
 database of the flow variant ``FLOW_VARIANT``, and then checks it as chip
 integration uses it. Run ``make insertion-delay`` on the same database first,
 because its report is part of the set. On four threads the whole target took
-8 minutes in the release 1.1 run that gives the figures below, and ``make
+7 minutes in the release 1.2 run that gives the figures below, and ``make
 views-fails`` took another 25 seconds.
 
 .. list-table::
@@ -83,8 +83,8 @@ specification against ``clk`` or ``aclk``, with a reference register
 registers. The reference register is the one nearest the mean at both
 corners. For a tool that takes no reference pin, the header gives the mean
 arrivals as numbers, counted from the clock ports with the assumed
-``sg13g2_buf_4`` driver included (1.832 ns slow and 0.813 ns fast for
-``clk``, 1.152 ns and 0.513 ns for ``aclk``).
+``sg13g2_buf_4`` driver included (1.748 ns slow and 0.693 ns fast for
+``clk``, 1.692 ns and 0.688 ns for ``aclk``).
 
 Placement
 ---------
@@ -121,10 +121,9 @@ The block's static IR drop is computed with a feed point at each such
 crossing, for TopMetal2 rows at y = 100 um and every 200 um after it, which
 leaves the outermost rows 100 um and 102.38 um from the edges
 (``scripts/power_sources.py`` writes these points as the sign-off
-``[power]`` sources). The block uses 0.17% (2.0 mV, sign-off ``ir``) of the
+``[power]`` sources). The block uses 0.14% (1.7 mV, sign-off ``ir``) of the
 3% that the specification allows on each rail, so the chip grid may use the
-rest. A
-denser chip grid only lowers the block's share.
+rest. A denser chip grid only lowers the block's share.
 
 Clocks
 ------
@@ -141,8 +140,8 @@ are balanced there. Balance their registers to the block's mean register
 arrival, which the insertion delay report gives for each clock and corner in
 the column ``register mean``. The block's port budgets count from the mean
 clock arrival at its registers, so the block's port timing is valid only
-when your registers are clocked at that arrival. The integration check balances the
-chip side to the same figure.
+when your registers are clocked at that arrival. The integration check
+balances the chip side to the same figure.
 
 .. list-table::
    :header-rows: 1
@@ -151,40 +150,40 @@ chip side to the same figure.
      - Balance to
      - Latest sink
    * - ``clk``, slow
-     - 1.626 ns
-     - 1.953 ns
+     - 1.547 ns
+     - 1.954 ns
    * - ``clk``, fast
-     - 0.741 ns
-     - 1.014 ns
+     - 0.659 ns
+     - 0.928 ns
    * - ``aclk``, slow
-     - 0.974 ns
-     - 1.303 ns
+     - 1.522 ns
+     - 1.573 ns
    * - ``aclk``, fast
-     - 0.445 ns
-     - 0.623 ns
+     - 0.656 ns
+     - 0.677 ns
 
 The figures count from the block's clock pin, without the port driver that
-the block's constraints assume (0.153 ns for ``clk`` and 0.142 ns for
+the block's constraints assume (0.131 ns for ``clk`` and 0.117 ns for
 ``aclk`` at the slow corner). The mean covers the clock pins of the
 registers alone (3,360 on ``clk`` and 176 on ``aclk``), which are the
 registers among which the block's constraints choose the reference register
 of every port budget. The clock gates and the SRAM clock pins are left out.
-They take the clock earlier than the registers and pull the report's mean
-over every sink 9 ps early (1.617 ns for ``clk`` at the slow corner), so do
-not balance to that mean. The latest sink may be at most 2.7 ns at the slow
-corner.
+Together they take the clock earlier than the registers and pull the
+report's mean over every sink 11 ps early (1.536 ns for ``clk`` at the slow
+corner), so do not balance to that mean. The latest sink may be at most
+2.7 ns at the slow corner.
+
+The flow balances the ``aclk`` registers to the same target as the ``clk``
+registers, so the two register means are 25 ps apart at the slow corner and
+3 ps apart at the fast corner. Each clock's port budgets still count from
+its own mean.
 
 The report times the wires at the nominal values of the kit's extraction
 rules and without derates. The timing models, sign-off's ``clocks`` check
 and the header of the constraints files use the wire capacitance of each
 corner instead, and the header and sign-off count the port driver in. Their
-means therefore differ from the table by the driver and by a few tens of
-picoseconds.
-
-The table comes from ``make insertion-delay`` with the current script on the
-release 1.1 database. Every other column of that report is the same as in
-the report of the release, which was written before the register mean was
-added.
+means therefore differ from the table by the driver and by up to 70 ps
+(``clk`` at the slow corner).
 
 Each budget below counts from the register mean of its clock.
 
@@ -258,14 +257,14 @@ on setup, hold and clock-to-output, but they leave out four things:
   arcs, because the functional constraints hold them at 0. Time scan shift
   with ``lagcorr_shift.sdc`` on the netlist, or keep the scan ports to the
   specification's 10 ns of 40 ns. Flat timing of the block in shift mode
-  leaves 27.95 ns of setup and 0.156 ns of hold at ``scan_in`` and 27.91 ns
-  and 0.206 ns at ``scan_out`` (worst of both corners).
+  leaves 28.04 ns of setup and 0.096 ns of hold at ``scan_in`` and 27.92 ns
+  and 0.207 ns at ``scan_out`` (worst of both corners).
 * They leave out the block's 5% derate. A derate that you set scales the
   block's clock-to-output arcs, but not its setup and hold arcs.
 * Each output has one clock-to-output arc, the latest. ``irq`` can change up
-  to 1.301 ns (slow) and 0.563 ns (fast) before that arc, because its latest
+  to 0.692 ns (slow) and 0.284 ns (fast) before that arc, because its latest
   path starts at the ``aresetn`` synchronizer. Some AXI4-Lite handshake
-  outputs can change up to 1.395 ns and 0.591 ns early for the same reason,
+  outputs can change up to 0.803 ns and 0.320 ns early for the same reason,
   but no earlier than the class's earliest output, so the class's hold slack
   is right.
 * They assume a sharp edge at ``clk`` and ``aclk``.
@@ -285,40 +284,40 @@ omitted part of the slack free at these ports when you time with the models.
      - Slack with the models, setup / hold
      - Margin, setup / hold
    * - ``smp_*`` inputs
-     - 0.231 ns
-     - 0.083 ns
-     - 3.364 / 0.204 ns
-     - 3.133 / 0.121 ns
+     - 0.220 ns
+     - 0.077 ns
+     - 3.548 / 0.243 ns
+     - 3.328 / 0.166 ns
    * - ``vis_ready``
-     - 0.329 ns
-     - 0.105 ns
-     - 0.718 / 0.578 ns
-     - 0.389 / 0.473 ns
+     - 0.331 ns
+     - 0.097 ns
+     - 0.511 / 0.672 ns
+     - 0.180 / 0.575 ns
    * - ``vis_*`` outputs
-     - 0.108 ns
-     - 0.027 ns
-     - 1.777 / 0.406 ns
-     - 1.669 / 0.379 ns
+     - 0.109 ns
+     - 0.025 ns
+     - 1.724 / 0.371 ns
+     - 1.615 / 0.346 ns
    * - ``s_axi_*`` inputs
-     - 0.209 ns
-     - 0.056 ns
-     - 7.088 / 0.156 ns
-     - 6.879 / 0.100 ns
+     - 0.262 ns
+     - 0.075 ns
+     - 7.107 / 0.185 ns
+     - 6.845 / 0.110 ns
    * - ``s_axi_*`` outputs
-     - 0.114 ns
+     - 0.086 ns
      - 0.012 ns
-     - 6.921 / 0.159 ns
-     - 6.807 / 0.147 ns
+     - 7.470 / 0.132 ns
+     - 7.384 / 0.120 ns
    * - ``irq``
-     - 0.106 ns
-     - 0.014 ns and 0.563 ns of early change
-     - 7.094 / 0.724 ns
-     - 6.989 / 0.710 ns
+     - 0.076 ns
+     - 0.014 ns and 0.284 ns of early change
+     - 7.666 / 0.438 ns
+     - 7.590 / 0.140 ns
 
 The derate columns are the change in the worst slack of each class when
-``scripts/check_sdc.tcl`` takes the derates off the block's own constraints. At the slow
-corner the hold margin is larger in every class (0.100 ns is the smallest
-above, 0.365 ns the smallest there).
+``scripts/check_sdc.tcl`` takes the derates off ``lagcorr_func.sdc``. At the
+slow corner the hold margin is larger in every class (0.110 ns is the
+smallest above, 0.319 ns the smallest there).
 
 Checks of the views
 -------------------
@@ -367,7 +366,7 @@ Every check is seen to fail on a bad view in ``make views-fails``.
 
 The constraints check reads the standalone file in a session of its own,
 with nothing else, and the block's constraints in another. Their slack
-differs only on port paths, by at most 4.9 ps, because the block's
+differs only on port paths, by at most 1.9 ps, because the block's
 constraints pick the reference register at the one corner loaded.
 
 .. list-table::
@@ -380,24 +379,24 @@ constraints pick the reference register at the one corner loaded.
      - Largest change
    * - ``func``, slow
      - 7,870 / 7,864
-     - 0.234 / 0.234 ns
-     - 0.197 ns
-     - 3.6 ps
+     - 0.183 / 0.181 ns
+     - 0.227 ns
+     - 1.9 ps
    * - ``func``, fast
      - 7,870 / 7,864
-     - 2.718 / 2.723 ns
-     - 0.075 ns
-     - 4.9 ps
+     - 2.628 / 2.628 ns
+     - 0.079 ns
+     - 0.4 ps
    * - ``shift``, slow
      - 7,868 / 7,699
-     - 16.859 / 16.858 ns
-     - 0.198 ns
-     - 3.6 ps
+     - 16.207 / 16.207 ns
+     - 0.227 ns
+     - 1.9 ps
    * - ``shift``, fast
      - 7,868 / 7,699
-     - 18.709 / 18.710 ns
-     - 0.075 ns
-     - 4.9 ps
+     - 18.486 / 18.486 ns
+     - 0.079 ns
+     - 0.4 ps
 
 The model check times each port of the four classes alone, in a wrapper
 around the model and in the routed block, and gives the largest difference
@@ -411,17 +410,17 @@ of any port.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``smp_*``
-     - 0.5 / 0.3 ps
-     - 0.5 / 0.4 ps
+     - 0.7 / 0.5 ps
+     - 0.7 / 0.4 ps
      -
    * - ``vis_*``
-     - 0.0 / 0.0 ps
-     - 0.2 / 0.1 ps
-     - 0.6 / 0.8 ps
+     - 0.0 / 0.1 ps
+     - 0.1 / 0.2 ps
+     - 0.8 / 0.8 ps
    * - ``s_axi_*``
-     - 0.3 / 0.1 ps
      - 0.3 / 0.2 ps
-     - 1.0 / 0.8 ps
+     - 0.4 / 0.2 ps
+     - 1.0 / 0.9 ps
    * - ``irq``
      -
      -
@@ -429,22 +428,17 @@ of any port.
 
 The integration check balances the chip's registers to the register mean
 of the report (under Clocks) and applies the 5% derate at the chip. It fails
-on a report without that column. Run on the release 1.1 views with the
-report of the Clocks section, it found all 888 pins on their edges, all 180
-TopMetal1 straps met, and no unconstrained endpoint among 880. The worst
-slack was 0.718 ns of setup (``vis_ready``) and 0.449 ns of hold
-(``s_axi_*`` outputs) at the slow corner, and 2.841 ns of setup
-(``vis_ready``) and 0.153 ns of hold (``scan_out[3]``) at the fast corner.
-In the release 1.1 run itself the check balanced to the mean over every
-sink, and its worst slack was 0.727 ns of setup at the slow corner and
-2.846 ns of setup and 0.156 ns of hold at the fast corner.
+on a report without that column. On the release 1.2 views it found all 888
+pins on their edges, all 180 TopMetal1 straps met, and no unconstrained
+endpoint among 880. The worst slack was 0.511 ns of setup (``vis_ready``)
+and 0.444 ns of hold (``s_axi_*`` outputs) at the slow corner, and 2.729 ns
+of setup (``vis_ready``) and 0.132 ns of hold (``s_axi_*`` outputs) at the
+fast corner.
 
 The tables of this section and of the models' limits come from ``make
-views`` inside the ``make signoff`` run of release 1.1 (``9eb194c``,
-``runs/r5-release-1.1.rst``), on the flow variant ``base_eco``. Every check
-of the views passed there. The integration slacks in the models' limits are
-the exception. They come from the integration check balanced to the register
-mean, run on the same views with the report of the Clocks section. Release
-1.0 had long port nets, and its fast model was 15.5 ps off flat timing at
-``vis_data[25]``. Each port now has its buffer at the pin, and the largest
-difference of any arc is 1.0 ps.
+views`` inside the ``make signoff`` run of release 1.2 (``faacb06``,
+``runs/r6-release-1.2.rst``), on the flow variant ``base_eco``. Every check
+of the views passed there, and every bad view of ``make views-fails``
+failed. Release 1.0 had long port nets, and its fast model was 15.5 ps off
+flat timing at ``vis_data[25]``. Each port now has its buffer at the pin,
+and the largest difference of any arc is 1.0 ps.

@@ -565,6 +565,11 @@ the ``aclk`` root. What ``flow/post_cts.tcl`` still does after the builder:
 buffers made ``buf_8``, one net split behind 2 buffers, and the balance
 buffers above (179 s of the tree stage's 4 min 6 s).
 
+The tree alone brought the block under 47 mW, so no clock gate was added to
+the RTL. The operand select's enable registers (3.6 mW in release 1.1) and
+the visibility output's (1.0 mW) stay on the ungated clock, and the RTL is
+the frozen one.
+
 The port-register skew of ``clk`` at the slow corner, 0.455 ns against the
 bound of 0.5 ns, is the figure with the least room. Its latest register is
 ``u_vis_output.vis_data[16]`` at 2.204 ns against a mean of 1.748 ns, at

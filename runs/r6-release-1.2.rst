@@ -566,9 +566,9 @@ buffers made ``buf_8``, one net split behind 2 buffers, and the balance
 buffers above (179 s of the tree stage's 4 min 6 s).
 
 The tree alone brought the block under 47 mW, so no clock gate was added to
-the RTL. The operand select's enable registers (3.6 mW in release 1.1) and
-the visibility output's (1.0 mW) stay on the ungated clock, and the RTL is
-the frozen one.
+the RTL. The operand select's enable registers and the visibility output's
+stay on the ungated clock (the two units drew 3.75 and 1.10 mW in all in
+release 1.1's power table), and the RTL is the frozen one.
 
 The port-register skew of ``clk`` at the slow corner, 0.455 ns against the
 bound of 0.5 ns, is the figure with the least room. Its latest register is

@@ -126,6 +126,9 @@ views-fails:
 	cp $(VIEWS_CHECKS)/flat_slow.txt $(VIEWS_FAILS)/flat_slow.txt
 	python3 tests/cases/views_late_output.py $(VIEWS)/lagcorr_slow.lib $(VIEWS_FAILS)/lagcorr_late_slow.lib
 	cp $(VIEWS_FAILS)/lagcorr.lef $(VIEWS)/lagcorr_slow.lib $(VIEWS)/insertion_delay.rpt $(VIEWS_FAILS)/swapped/
+	mkdir -p $(VIEWS_FAILS)/no_mean
+	cp $(VIEWS)/lagcorr.lef $(VIEWS)/lagcorr_slow.lib $(VIEWS_FAILS)/no_mean/
+	sed 's/ *register mean$$//' $(VIEWS)/insertion_delay.rpt > $(VIEWS_FAILS)/no_mean/insertion_delay.rpt
 
 	@echo "views-fails: abstract with swapped pins"
 	@if VIEWS_STEP=lef VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_FAILS) $(VIEWS_OPENROAD) flow/views.tcl \
@@ -167,4 +170,12 @@ views-fails:
 	    > $(VIEWS_FAILS)/logs/check_integration_swapped.log 2>&1; then \
 	  echo "views-fails: the swapped abstract passed"; exit 1; fi
 	grep -m 2 "check_integration: FAIL, u_band0/" $(VIEWS_FAILS)/logs/check_integration_swapped.log
+
+	@echo "views-fails: integration with an insertion report that gives no register mean"
+	@if INTEGRATION_CORNER=slow INTEGRATION_VIEWS=$(VIEWS_FAILS)/no_mean \
+	    INTEGRATION_DIR=$(VIEWS_FAILS)/integration $(VIEWS_OPENROAD) scripts/check_integration.tcl \
+	    > $(VIEWS_FAILS)/logs/check_integration_no_mean.log 2>&1; then \
+	  echo "views-fails: the report without a register mean passed"; exit 1; fi
+	grep "check_integration: FAIL, insertion_delay.rpt gives no register mean" \
+	  $(VIEWS_FAILS)/logs/check_integration_no_mean.log
 	@echo "views-fails: every bad view failed as expected"

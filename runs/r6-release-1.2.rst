@@ -590,6 +590,12 @@ gave SIGNOFF PASS with the release bars (30 checks passed, 15 min 23 s).
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS lagcorr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+After the run, ``make views-fails`` gained a bad input for the integration
+check, an insertion report without the register mean. Run on a copy of the
+release 1.2 views it failed as expected ("insertion_delay.rpt gives no
+register mean for clk at the slow corner"), with every other case as in
+the run.
+
 Worst paths
 -----------
 

@@ -18,8 +18,8 @@ clean checkout of `faacb06` with `build/` empty, gave SIGNOFF PASS at the
 frozen outline, and every one of the project's own checks passed, the
 hand-off views' checks included, and the same database passed `signoff run
 --release`. The figures below are of that run
-(`runs/r6-release-1.2.rst`). Later commits change only documents, records
-and the `make tree-report` target.
+(`runs/r6-release-1.2.rst`). Later commits change only documents, records,
+the `make tree-report` target and one more bad input of `make views-fails`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -145,7 +145,7 @@ once on a bad input kept under `tests/cases/`.
 | `make check-placed` | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply connected | `make test-placed` (a port the design lacks) |
 | `make model` | the reference model's hand-worked values | a wrong expected value |
 | `make reset-domains` | no register read by the other clock has an asynchronous reset (review row 9) | `make reset-domains-fails` (`STATUS.STOPPED` reset from `core_rst_n`) |
-| `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins) |
+| `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins, an insertion report without the register mean) |
 
 Skew at the port registers is measured by the sign-off `clocks` check (0.455
 ns against its bound of 0.5 ns at the slow corner, release 1.2), so the

@@ -465,8 +465,9 @@ too, within a cluster 60 um across. Its load is 8 clock pins of about
 corner, against the 150 ps that sign-off allows. A ``buf_16`` takes four
 times the internal energy of a ``buf_4`` per cycle (0.153 against 0.038 pJ at
 the typical corner) and has 4.6 times its input capacitance (17.0 against
-3.7 fF). A ``buf_2`` leaf saves about 0.6 mW more, but its slew reaches
-0.2 ns at the slow corner. A repeater goes every 300 um, where a ``buf_4``
+3.7 fF). A ``buf_2`` leaf saves about 0.6 mW more, but at the slow corner
+its slew reaches 0.16 ns at the registers and 0.30 ns at the SRAM clock
+pins, and the latency grows by 0.2 ns. A repeater goes every 300 um, where a ``buf_4``
 drives about 60 fF of Metal4 or Metal5 and the next buffer. Two kinds of
 buffer are larger: a ``buf_8`` drives each branch with a load over 250 um
 away, and a ``buf_16`` the branch to a distant group, the ``aclk`` reset

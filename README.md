@@ -96,7 +96,9 @@ views (`make views`); the power targets of release 1.2.
 Open: nothing in `signoff/pending`, and no own check fails. The kit's
 extra DRC rules are left out of the sign-off configuration, as a release of
 over 10,000 cells may; `make drc-full` ran them on release 1.1 with no
-marker (862 rules, 95 minutes on four cores). Known weaknesses, each in its
+marker (862 rules, 95 minutes on four cores). On release 1.2 it had not
+finished when these records were written: seven of its nine parts had no
+marker, and two were still running. Known weaknesses, each in its
 record: the port-register skew of `clk` is 0.455 ns against 0.5 ns, the
 tightest margin of the release; the tree is finished after the builder by
 `flow/post_cts.tcl`, because the builder balances each clock alone and

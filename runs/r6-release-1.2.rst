@@ -590,12 +590,14 @@ gave SIGNOFF PASS with the release bars (30 checks passed, 15 min 23 s).
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS lagcorr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make drc-full`` (the kit's extra DRC rules, ``-j 4``, own ``--out``) was
-started on the same database beside the release checks. When these
-records were written, after 98 minutes, seven of its parts (front, back,
-wells, extra1, extra2, extra3 and extra5) had finished with no marker, and
-extra0 and extra4 were still running, so the extra rules are not checked
-in full on release 1.2. Release 1.1 passed all 862 rules.
+``make drc-full`` (the kit's extra DRC rules, ``-j 4``, own ``--out``) ran
+on the same database beside the release checks. All nine parts finished
+with no marker in the 862 rule categories, in 99 minutes:
+
+::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 5934 s
 
 After the run, ``make views-fails`` gained a bad input for the integration
 check, an insertion report without the register mean. Run on a copy of the

@@ -37,7 +37,7 @@ the `make tree-report` target and one more bad input of `make views-fails`.
 | Utilization (cells and macros over the core) | 54% | 54.1% placed, 55.7% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.14% (1.7 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.408 ns against 0.595 ns at slow | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
 | Cells as placed | about 29,000 | 32,064 placed, 34,551 final | flow; sign-off `placement` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
 | Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
@@ -95,10 +95,8 @@ views (`make views`); the power targets of release 1.2.
 
 Open: nothing in `signoff/pending`, and no own check fails. The kit's
 extra DRC rules are left out of the sign-off configuration, as a release of
-over 10,000 cells may; `make drc-full` ran them on release 1.1 with no
-marker (862 rules, 95 minutes on four cores). On release 1.2 it had not
-finished when these records were written: seven of its nine parts had no
-marker, and two were still running. Known weaknesses, each in its
+over 10,000 cells may; `make drc-full` ran them once on the database of
+release 1.2, with no marker (862 rules, 99 minutes on four cores). Known weaknesses, each in its
 record: the port-register skew of `clk` is 0.455 ns against 0.5 ns, the
 tightest margin of the release; the tree is finished after the builder by
 `flow/post_cts.tcl`, because the builder balances each clock alone and

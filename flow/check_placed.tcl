@@ -32,6 +32,14 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set report [string trim [utl::teeStringEnd]]
+
+# Drop the spare flops, whose clock pins are tied low on purpose. Any other
+# unclocked pin still fails the check.
+set spare_pins [regexp -all -line {^\s*spare_g[0-9]+_flop/CLK$} $report]
+regsub -all -line {^\s*spare_g[0-9]+_flop/CLK\n?} $report {} report
+regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\\.\n?" $report {} report
+set report [string trim $report]
+puts "check_placed: $spare_pins spare flops with their clock tied low"
 if {$report ne ""} {
   fail "check_setup is not clean in mode $mode"
 } else {

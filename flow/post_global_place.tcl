@@ -1,4 +1,4 @@
-# Scan stitching, port buffers and supplies after global placement
+# Scan stitching, port buffers, ties and spares after global placement
 
 # Stitch the chains by the placed locations once the pins are in place. A
 # stitch on the placement without pins drags flops across the die, because
@@ -30,5 +30,10 @@ foreach term [$block getBTerms] {
 }
 puts "post_global_place: $moved port buffers moved to their pins"
 
-# Connect the supply pins of the cells that placement and stitching added
+# Share the tie cells, then add the spare groups
+source $::env(PROJECT_HOME)/flow/ties.tcl
+source $::env(PROJECT_HOME)/flow/spares.tcl
+
+# Connect the supply pins of the cells that placement, stitching and the
+# spares added
 global_connect

@@ -23,8 +23,10 @@ echo "scan_shift: chains $chains"
 lengths=$(awk -F'\t' 'NR > 1 { count[$1]++ } END { for (c = 0; c < 8; c++) printf "+length%d=%d ", c, count[c] }' "$chains")
 echo "scan_shift: expected $lengths"
 chained=$(awk 'NR > 1' "$chains" | wc -l)
-scan_flops=$(grep -cE '^\s*sg13g2_sdf' "$netlist" || true)
-echo "scan_shift: $scan_flops scan flops in the netlist, $chained in the chains"
+# Leave out the spare flops, which are on no chain until a change wires them in
+spare_flops=$(grep -cE '^\s*sg13g2_sdf\w*\s+spare_g[0-9]+_flop\b' "$netlist" || true)
+scan_flops=$(( $(grep -cE '^\s*sg13g2_sdf' "$netlist" || true) - spare_flops ))
+echo "scan_shift: $scan_flops scan flops in the netlist and $spare_flops spare flops, $chained in the chains"
 if [[ $scan_flops -ne $chained ]]; then
   echo "scan_shift: FAIL, the chains do not hold every scan flop"
   exit 1

@@ -55,6 +55,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_HOME)/flow/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/post_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 export TNS_END_PERCENT = 100

@@ -1,4 +1,4 @@
-# Scan stitching, port buffers, ties and spares after global placement
+# Scan stitching, port buffers and ties after global placement
 
 # Stitch the chains by the placed locations once the pins are in place. A
 # stitch on the placement without pins drags flops across the die, because
@@ -30,10 +30,8 @@ foreach term [$block getBTerms] {
 }
 puts "post_global_place: $moved port buffers moved to their pins"
 
-# Share the tie cells, then add the spare groups
+# Share the tie cells
 source $::env(PROJECT_HOME)/flow/ties.tcl
-source $::env(PROJECT_HOME)/flow/spares.tcl
 
-# Connect the supply pins of the cells that placement, stitching and the
-# spares added
+# Connect the supply pins of the cells that placement and stitching added
 global_connect

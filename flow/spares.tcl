@@ -4,16 +4,15 @@
 # buffer and its own tie cells, in two abutting rows. Every input is tied
 # low, which holds each output still and keeps the flop in reset. Every
 # logic cell must lie within 150 um (Manhattan) of a group's middle. The
-# groups are placed for 142 um, with 5 um bins of logic, so that the cells
-# that the tree and the repairs add later have a few um to spare.
+# groups are placed for 146 um, with 5 um bins of logic, which leaves a
+# little room for the cells that the tree and the repairs add later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set reach [expr {142 * $dbu}]
+set reach [expr {146 * $dbu}]
 set spare_rows {
   {sdfrbpq_1 flop inv_1 inv nand2_1 nand2 tielo tie_0}
-  {buf_8 buffer nor2_1 nor2 xor2_1 xor2 o21ai_1 o21ai a21oi_1 a21oi nand3_1 nand3 tielo tie_1
-   tielo tie_2}
+  {buf_8 buffer nor2_1 nor2 xor2_1 xor2 o21ai_1 o21ai a21oi_1 a21oi tielo tie_1 tielo tie_2}
 }
 set spare_tie_fanout 8
 
@@ -38,29 +37,12 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Logic cells at their global placement, but for the few that lie on a
-# macro until they are legalized beside it
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
+# Logic cells at their legal places
 set logic {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set on_macro 0
-  foreach macro $macros {
-    if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
-      set on_macro 1
-    }
-  }
-  if {!$on_macro} {
-    lappend logic [list $x $y]
-  }
+  lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc spare_width {row_cells} {
@@ -156,11 +138,11 @@ proc spare_candidate {x y} {
   return [list $center_x $center_y $place_x $place_index $covered]
 }
 
-# Tile the core with diamonds of 138 um radius, on the lattice offset that
+# Tile the core with diamonds of 143 um radius, on the lattice offset that
 # needs the fewest of them to hold all the logic. In coordinates turned by
-# 45 degrees the diamonds are squares of 276 um. The 4 um to spare allow for
+# 45 degrees the diamonds are squares of 286 um. The 3 um to spare allow for
 # snapping a group to rows and sites.
-set radius [expr {$reach - 4 * $dbu}]
+set radius [expr {$reach - 3 * $dbu}]
 set pitch [expr {2 * $radius}]
 set best_points {}
 foreach offset_u [list 0 [expr {$radius / 2}] $radius [expr {3 * $radius / 2}]] {
@@ -213,13 +195,13 @@ while {[array size bins] > 0} {
 # Build the groups, fixed and untouchable but for the flop, which the tree
 # builder must be able to read
 set number 0
+set untouchable {}
 foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
   lassign $group center_x center_y place_x place_index
   set prefix [format "spare_g%02d" $number]
   incr number
   set inputs {}
   set ties {}
-  set untouchable {}
   foreach row_cells $spare_rows offset {0 1} {
     set row [lindex $rows [expr {$place_index + $offset}] 1]
     set y [[$row getBBox] yMin]
@@ -260,8 +242,11 @@ foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
   if {$index < [llength $inputs]} {
     error "spares: $prefix has [llength $inputs] inputs for [llength $ties] tie cells"
   }
-  foreach inst $untouchable {
-    $inst setDoNotTouch 1
-  }
+}
+
+# Connect the supplies before dont_touch, which global_connect skips
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
 }
 puts "spares: $number groups of [expr {[llength [concat {*}$spare_rows]] / 2}] cells"

@@ -5,9 +5,10 @@
 # of at most 8 pins (the kit's fanout limit) within 40 um of a seed pin, one
 # kind of load at a time, and keep only the seed's tie cell. The clusters
 # are swept from the left, so a seed is the leftmost pin not yet taken.
+# Macro pins get 25 um, because their tie cells are legalized out of the
+# 10 um keep-out at the pin edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tie_reach [expr {40 * $dbu}]
 set tie_fanout 8
 
 foreach {tie_master tie_port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -36,6 +37,7 @@ foreach {tie_master tie_port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   for {set i 0} {$i < $count} {incr i} {
     if {[info exists taken($i)]} continue
     lassign [lindex $loads $i] seed_x seed_y seed_kind seed_sink seed_tie seed_net
+    set tie_reach [expr {($seed_kind eq "macro" ? 25 : 40) * $dbu}]
     set near {}
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
       lassign [lindex $loads $j] x y kind

@@ -11,7 +11,8 @@ RESET_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 RESET_CHECK = python3 scripts/reset_domains.py --liberty $(RESET_LIBERTY) --
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
-  insertion-delay-fails reset-domains reset-domains-fails script-checks
+  insertion-delay-fails reset-domains reset-domains-fails spares-report spares-report-fails \
+  script-checks
 
 # Flush every scan chain of the final netlist
 scan-shift:
@@ -84,6 +85,26 @@ reset-domains-fails:
 	  $(CHECK_BUILD)/reset_domains_fails/reset_domains.log
 	@echo "reset-domains-fails: failed as expected on u_pass_scheduler.sts_stopped"
 
+# Spare groups, their reach over the logic, and the tie cells by load kind
+SPARES_RUN = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/spares_report.tcl
+
+spares-report:
+	mkdir -p $(CHECK_BUILD)/spares
+	SPARES_DB=$(FLOW_RESULTS)/6_final.odb SPARES_REPORT=$(CHECK_BUILD)/spares/lagcorr_spares.rpt \
+	  $(SPARES_RUN) > $(CHECK_BUILD)/spares/run.log 2>&1; status=$$?; \
+	  grep "^spares_report: \(FAIL\|PASS\|logic\|spare groups\|tie cells\)" $(CHECK_BUILD)/spares/run.log; \
+	  exit $$status
+
+# The same with the group nearest the middle of the core removed, which must fail
+spares-report-fails:
+	mkdir -p $(CHECK_BUILD)/spares_fails
+	if SPARES_DB=$(FLOW_RESULTS)/6_final.odb SPARES_CASE=tests/cases/spares_group_removed.tcl \
+	    SPARES_REPORT=$(CHECK_BUILD)/spares_fails/lagcorr_spares.rpt $(SPARES_RUN) \
+	    > $(CHECK_BUILD)/spares_fails/run.log 2>&1; then \
+	  echo "spares-report-fails: the removed group passed"; exit 1; fi
+	grep -q "^spares_report: FAIL .* um from every spare group" $(CHECK_BUILD)/spares_fails/run.log
+	@echo "spares-report-fails: failed as expected"
+
 # Every check above, with its failing case
 script-checks: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \
-  insertion-delay-fails reset-domains reset-domains-fails
+  insertion-delay-fails reset-domains reset-domains-fails spares-report spares-report-fails

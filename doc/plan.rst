@@ -509,6 +509,118 @@ the hold slack of the 486 timed SRAM inputs fell between the repaired tree
 the same uncertainty. With the margin the lowest ended at +0.081 ns.
 Without it, about half of them would reach the ECO with a hold miss.
 
+Ties and spares
+---------------
+
+Constant pins are driven by ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells. In
+release 1.2 the block held 4,696 of them, one for each load. 3,368 hold the
+reset pin of the scan flops that the RTL gives no reset (every kit flop has
+one), 1,328 hold the SRAMs' unused mask, BIST and data pins and their
+``A_DLY`` and ``B_DLY`` pins, and two are the D inputs of the reset
+synchronizers' first stages.
+
+The floorplan step still makes one tie cell for each load, because the loads
+have no place yet. Right after global placement, the loads of each tie kind
+are gathered into clusters and every cluster is driven by one tie cell, the
+one that global placement put beside the cluster's seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Cluster
+     - Why
+   * - Flop or cell pin
+     - At most 8 pins within 40 um (Manhattan) of the seed pin
+     - 8 is the kit's fanout limit, which sign-off holds. 40 um spans about
+       eight flops of one register at this density, and keeps each tie net
+       local to Metal2 and Metal3, so that a later change can cut one load
+       off in metal without a long detour.
+   * - SRAM pin
+     - At most 8 pins within 25 um of the seed pin
+     - The tie cell is legalized out of the 10 um keep-out at the pin edge,
+       which adds that much to every load's distance.
+
+Seeds are taken from the west, so a seed is the westmost load not yet in a
+cluster. The loads of the SRAMs and of the cells are never mixed. After
+legalization every load must be within 55 um of its tie cell, and ``make
+spares-report`` fails otherwise.
+
+Spare cells
+~~~~~~~~~~~
+
+Metal-only changes after the base layers are frozen need gates, flops and
+buffers already placed. The spares stand in groups of 11 cells in two
+abutting rows, 23 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instance
+     - Use in the netlist
+     - Why
+   * - ``sg13g2_sdfrbpq_1``
+     - ``spare_gNN_flop``
+     - 3,532 flops
+     - A scan flop, so that a new register can join a chain by metal
+   * - ``sg13g2_buf_8``
+     - ``spare_gNN_buffer``
+     - 34
+     - The buffer that the ECO uses for long wires
+   * - ``sg13g2_nand2_1``
+     - ``spare_gNN_nand2``
+     - 3,752
+     - Most used function
+   * - ``sg13g2_inv_1``
+     - ``spare_gNN_inv``
+     - 2,203
+     - Inversion of any signal or spare output
+   * - ``sg13g2_xor2_1``
+     - ``spare_gNN_xor2``
+     - 2,128
+     - Adders and parity in the array and lanes
+   * - ``sg13g2_nor2_1``
+     - ``spare_gNN_nor2``
+     - 2,101
+     - Second most used two-input gate
+   * - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - ``spare_gNN_o21ai``, ``spare_gNN_a21oi``
+     - 2,038 and 1,560
+     - Multiplexer and enable terms, which the kit's flops lack
+   * - ``sg13g2_tielo``
+     - ``spare_gNN_tie_0`` to ``_2``
+     - 
+     - Hold the group's 19 inputs low, at most 8 each
+
+Every input of a spare is tied low by its group's own tie cells, over nets
+named ``spare_gNN_low_N``. With all inputs low, each gate's output is
+constant, and the flop is held in reset with its clock low, so its Q stays
+at 0 from power-up. A change cuts the tie net at the spare's pin in metal
+and wires the pin to its new net. The flop's clock pin is tied low as well,
+so it is on no clock tree and no scan chain until a change wires it in.
+
+The groups are placed after detailed placement, on the legal places of the
+logic. The core is tiled with diamonds of 143 um radius (Manhattan), on the
+lattice offset that needs the fewest diamonds to hold every logic cell, and
+one group is placed at the middle of each, snapped to rows and sites away
+from macros and hard blockages. A group is added at any logic still more
+than 146 um from every group. The cells around the groups are then
+legalized again. Every logic cell must lie within 150 um of a group's
+middle, and the 4 um left over cover the cells that the tree and the repairs
+add later.
+
+Every spare is placed as fixed (``FIRM``), so no legalization moves it, and
+every spare but the flop, and every spare tie net, is ``dont_touch``, so
+that no repair resizes, removes or buffers them. The flop stays free of
+``dont_touch`` because the tree builder stops on a ``dont_touch`` flop; it
+has no net on its output and a constant clock, so neither repair nor the
+tree touches it. The ECO locks and unlocks only cells that were ``PLACED``,
+so the spares stay fixed through it, and filler cells are placed around
+them. ``make spares-report`` checks on the final database that every spare
+is still fixed, tied low by its own group and has no load, and lists the
+groups with their cells and places.
+
 Size
 ----
 

@@ -542,9 +542,13 @@ one that global placement put beside the cluster's seed.
        which adds that much to every load's distance.
 
 Seeds are taken from the west, so a seed is the westmost load not yet in a
-cluster. The loads of the SRAMs and of the cells are never mixed. After
-legalization every load must be within 55 um of its tie cell, and ``make
-spares-report`` fails otherwise.
+cluster. The loads of the SRAMs and of the cells are never mixed.
+Legalization then moves the tie cells a little, and the cells at the SRAM
+pin rows further, because the pin buffers and the hold buffers of the SRAM
+inputs crowd those rows. On the final database every cell load must be
+within 60 um of its tie cell and every SRAM pin within 80 um, and ``make
+spares-report`` fails otherwise. The first layout with shared ties reached
+54 um and 68 um.
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 # Layout picture for the README
-# Run as: klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG
+# Run as: klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd spares=REPORT -rd png=PNG
 
 import pya
 
@@ -25,6 +25,22 @@ for inst in top.each_inst():
     elif not name.startswith(("sg13g2_fill", "sg13g2_decap")):
         outline.shapes(cells).insert(inst.bbox())
 
+# Mark each spare group from the spares report, whose group lines give
+# the box in um
+groups = picture.layer(204, 0)
+found = 0
+with open(spares) as report:
+    for line in report:
+        fields = line.split()
+        if len(fields) > 3 and fields[0].startswith("spare_g"):
+            left, bottom, right, top = (float(value) / layout.dbu for value in fields[3].split(","))
+            box = pya.Box(int(left), int(bottom), int(right), int(top))
+            outline.shapes(groups).insert(box.enlarged(int(8.0 / layout.dbu), int(8.0 / layout.dbu)))
+            found += 1
+if found == 0:
+    raise SystemExit(f"layout_picture: no spare group in {spares}")
+print(f"layout_picture: {found} spare groups marked")
+
 marker = int(6.0 / layout.dbu)
 for pin_layer in ((10, 2), (30, 2)):
     for shape in top.shapes(layout.layer(*pin_layer)).each():
@@ -39,9 +55,10 @@ view.cellview(index).layout().assign(picture)
 view.cellview(index).set_cell_name(top.name)
 view.max_hier()
 
-# Show the die outline, the cells, the macros and the pins
+# Show the die outline, the cells, the macros, the spare groups and the pins
 for source, fill, edge, pattern in (("203/0", "#ffffff", "#404040", 1), ("202/0", "#7f93b5", "#7f93b5", 0),
-                                    ("200/0", "#f2c46d", "#9a6a10", 0), ("201/0", "#d11f1f", "#d11f1f", 0)):
+                                    ("200/0", "#f2c46d", "#9a6a10", 0), ("204/0", "#1e9e4a", "#0b5c27", 0),
+                                    ("201/0", "#d11f1f", "#d11f1f", 0)):
     props = pya.LayerPropertiesNode()
     props.source = source
     props.fill_color = int(fill[1:], 16)

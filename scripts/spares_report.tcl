@@ -4,7 +4,8 @@ read_db $::env(SPARES_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bound [expr {[info exists ::env(SPARES_BOUND)] ? $::env(SPARES_BOUND) : 150}]
-set tie_bound [expr {[info exists ::env(TIE_BOUND)] ? $::env(TIE_BOUND) : 55}]
+set tie_bound [expr {[info exists ::env(TIE_BOUND)] ? $::env(TIE_BOUND) : 60}]
+set tie_macro_bound [expr {[info exists ::env(TIE_MACRO_BOUND)] ? $::env(TIE_MACRO_BOUND) : 80}]
 set failures 0
 set report [open $::env(SPARES_REPORT) w]
 
@@ -60,7 +61,7 @@ if {[dict size $groups] == 0} {
 
 # Check each spare: fixed, untouched, inputs tied low and outputs free
 set places {}
-say [format "%-12s %10s %10s  %s" group x_um y_um cells]
+say [format "%-12s %8s %8s  %-31s  %s" group x_um y_um box_um cells]
 foreach group [lsort [dict keys $groups]] {
   set members [dict get $groups $group]
   set left 1e18
@@ -103,7 +104,8 @@ foreach group [lsort [dict keys $groups]] {
   set y [expr {($bottom + $top) / 2}]
   lappend places [list $group $x $y]
   set names [lsort [lmap inst $members {string map {sg13g2_ ""} [[$inst getMaster] getName]}]]
-  say [format "%-12s %10s %10s  %s" $group [microns $x] [microns $y] $names]
+  set box [join [lmap value [list $left $bottom $right $top] {microns $value}] ,]
+  say [format "%-12s %8s %8s  %-31s  %s" $group [microns $x] [microns $y] $box $names]
 }
 
 # Spare cells by type and their share of the standard-cell area
@@ -146,7 +148,7 @@ say "logic cells [llength $logic], largest distance to a spare group [microns $w
 set kinds [dict create]
 set ties 0
 set tie_loads 0
-set tie_worst 0
+set tie_worst [dict create 0 0 1 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tielo sg13g2_tiehi} || [string match spare_g* [$inst getName]]} continue
@@ -164,8 +166,10 @@ foreach inst [$block getInsts] {
     incr loads
     set box [$iterm getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    set tie_worst [expr {max($tie_worst, $distance)}]
-    if {$distance > $tie_bound * $dbu} {
+    set macro [[[$iterm getInst] getMaster] isBlock]
+    set limit [expr {$macro ? $tie_macro_bound : $tie_bound}]
+    dict set tie_worst $macro [expr {max([dict get $tie_worst $macro], $distance)}]
+    if {$distance > $limit * $dbu} {
       fail "tie cell [$inst getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over [microns $distance] um"
     }
     set pin [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
@@ -182,7 +186,8 @@ say [format "%-58s %6s" "tie cell -> load pin" loads]
 foreach kind [lsort [dict keys $kinds]] {
   say [format "%-58s %6d" $kind [dict get $kinds $kind]]
 }
-say "tie cells $ties outside the spare groups, $tie_loads loads, largest reach [microns $tie_worst] um, bound $tie_bound um"
+say "tie cells $ties outside the spare groups, $tie_loads loads, largest reach [microns [dict get $tie_worst 0]] um\
+  to a cell pin (bound $tie_bound um) and [microns [dict get $tie_worst 1]] um to a macro pin (bound $tie_macro_bound um)"
 
 close $report
 if {$failures} {

@@ -78,4 +78,5 @@ clean:
 
 # layout picture for the README, from the final GDS
 picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=doc/layout.png
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd spares=build/checks/spares/lagcorr_spares.rpt -rd png=doc/layout.png

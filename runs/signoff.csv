@@ -1,15 +1,15 @@
 name,figure,value
 lagcorr,bench_block_cycles,4608
-lagcorr,cell_area_um2,517100
+lagcorr,cell_area_um2,499428
 lagcorr,core_area_um2,2.34571e+06
 lagcorr,die_area_um2,2.4112e+06
 lagcorr,excepted_endpoints,988
 lagcorr,exceptions,5
-lagcorr,hold_slack_ns,0.078897
+lagcorr,hold_slack_ns,0.084757
 lagcorr,max_delays_ns,66.088
 lagcorr,period_ns,8.696
-lagcorr,power_mw,46.0621
-lagcorr,setup_slack_ns,0.183241
+lagcorr,power_mw,45.9232
+lagcorr,setup_slack_ns,0.521211
 lagcorr,synth_cells,25690
 lagcorr,timed_endpoints,15738
-lagcorr,wire_length_um,1.85092e+06
+lagcorr,wire_length_um,1.84649e+06

@@ -33,8 +33,8 @@ with open(spares) as report:
     for line in report:
         fields = line.split()
         if len(fields) > 3 and fields[0].startswith("spare_g"):
-            left, bottom, right, top = (float(value) / layout.dbu for value in fields[3].split(","))
-            box = pya.Box(int(left), int(bottom), int(right), int(top))
+            left, bottom, right, upper = (float(value) / layout.dbu for value in fields[3].split(","))
+            box = pya.Box(int(left), int(bottom), int(right), int(upper))
             outline.shapes(groups).insert(box.enlarged(int(8.0 / layout.dbu), int(8.0 / layout.dbu)))
             found += 1
 if found == 0:

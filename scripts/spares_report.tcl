@@ -149,6 +149,8 @@ set kinds [dict create]
 set ties 0
 set tie_loads 0
 set tie_worst [dict create 0 0 1 0]
+set tie_cells [dict create]
+set tie_class_loads [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tielo sg13g2_tiehi} || [string match spare_g* [$inst getName]]} continue
@@ -177,6 +179,11 @@ foreach inst [$block getInsts] {
     dict incr kinds $kind
   }
   incr tie_loads $loads
+  set ports [llength [$net getBTerms]]
+  incr loads $ports
+  set class "[string map {sg13g2_ ""} $master] to [expr {$ports ? "output" : $macro ? "SRAM" : "cell"}] pins"
+  dict incr tie_cells $class
+  dict incr tie_class_loads $class $loads
   if {$loads > 8} {
     fail "tie cell [$inst getName] drives $loads loads"
   }
@@ -185,6 +192,11 @@ say ""
 say [format "%-58s %6s" "tie cell -> load pin" loads]
 foreach kind [lsort [dict keys $kinds]] {
   say [format "%-58s %6d" $kind [dict get $kinds $kind]]
+}
+say ""
+say [format "%-24s %10s %6s" "tie cells by load" "tie cells" loads]
+foreach class [lsort [dict keys $tie_cells]] {
+  say [format "%-24s %10d %6d" $class [dict get $tie_cells $class] [dict get $tie_class_loads $class]]
 }
 say "tie cells $ties outside the spare groups, $tie_loads loads, largest reach [microns [dict get $tie_worst 0]] um\
   to a cell pin (bound $tie_bound um) and [microns [dict get $tie_worst 1]] um to a macro pin (bound $tie_macro_bound um)"

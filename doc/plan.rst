@@ -375,7 +375,11 @@ at the centre of the south edge.
 
 Each data and control port has its buffer placed at its pin, so the chip
 drives and loads only a short stub, and the long net from the pin to the
-logic lies inside the block, where the flow repairs it.
+logic lies inside the block, where the flow repairs it. An input whose loads
+lie beyond a macro from its pin gets a ``buf_8``, because its route detours
+round the macro while placement estimates a straight wire. ``vis_ready`` is
+the one such input. Its pin is at the closed east end of the gap between
+``u_lane1`` and ``u_lane2`` and its loads are north of ``u_lane1``.
 
 Signals route on Metal1 to Metal5. The grid uses the Metal1 rails, vertical
 TopMetal1 straps, which are the block's supply pins, and Metal5 straps across
@@ -617,9 +621,9 @@ add later.
 Every spare is placed as fixed (``FIRM``), so no legalization moves it, and
 every spare but the flop, and every spare tie net, is ``dont_touch``, so
 that no repair resizes, removes or buffers them. The flop stays free of
-``dont_touch`` because the tree builder stops on a ``dont_touch`` flop; it
-has no net on its output and a constant clock, so neither repair nor the
-tree touches it. The ECO locks and unlocks only cells that were ``PLACED``,
+``dont_touch``, because OpenROAD's tree builder is known to stop on a
+``dont_touch`` flop (ODB-0370; not tried here). It has no net on its output
+and a constant clock, so neither repair nor the tree touches it. The ECO locks and unlocks only cells that were ``PLACED``,
 so the spares stay fixed through it, and filler cells are placed around
 them. ``make spares-report`` checks on the final database that every spare
 is still fixed, tied low by its own group and has no load, and lists the

@@ -219,6 +219,39 @@ this table.
      - 0 (sign-off ``drc``)
      - 55.7%
      - ``r6-release-1.2.rst``
+   * - r13b, shared ties and spares (``make signoff``, clean checkout)
+     - ``2b84d80``
+     - global route; the ECO stopped on GRT-0116
+     - 31,375 (global route)
+     - +0.063 (flow, global route)
+     - 0
+     - +0.100 (flow, global route)
+     - 0
+     -
+     - 54.9%
+     - ``r7-release-1.3.rst``
+   * - r13c, with ``buf_8`` at ``vis_ready`` (``make signoff``, clean checkout)
+     - ``12fb587``
+     - GDS, full sign-off, SIGNOFF PASS; spares report failed its first tie bound
+     - 31,451
+     - +0.521 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 54.9%
+     - ``r7-release-1.3.rst``
+   * - release 1.3 (``make signoff``, clean checkout, and ``--release``)
+     - ``461055d``
+     - GDS, full sign-off, SIGNOFF PASS, release bars passed
+     - 31,451
+     - +0.521 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 54.9%
+     - ``r7-release-1.3.rst``
 
 The tree runs of release 1.2 restart the tree stage alone from release
 1.1's placement. Their table, with clock buffers, power, insertion and hold

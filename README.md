@@ -5,62 +5,81 @@ flat macro on IHP SG13G2 at 115 MHz. It takes 32 receivers of 2-bit
 sign/magnitude samples, forms every ordered pair at lags 0, +1 and -1 with
 weights of ±1, ±3 and ±9, and integrates the products into 2,048 saturating
 32-bit totals. The SoC places four copies, one per sub-band. The block holds
-about 34,600 standard cells and six SRAM macros (two single-port 256x64
-sample buffers and four two-port 512x32 accumulation lanes).
+about 31,500 standard cells, 660 of them spare cells for metal-only changes,
+and six SRAM macros (two single-port 256x64 sample buffers and four two-port
+512x32 accumulation lanes).
 
 ![Layout](doc/layout.png)
 
 ## Targets and results
 
-The block is **signed off** as release 1.2. `make signoff JOBS=10
+The block is **signed off** as release 1.3. `make signoff JOBS=10
 FLOW_THREADS=8 ECO_THREADS=8 RECORD=1`, run end to end as one command in a
-clean checkout of `faacb06` with `build/` empty, gave SIGNOFF PASS at the
+clean checkout of `461055d` with `build/` empty, gave SIGNOFF PASS at the
 frozen outline, and every one of the project's own checks passed, the
-hand-off views' checks included, and the same database passed `signoff run
---release`. The figures below are of that run
-(`runs/r6-release-1.2.rst`). Later commits change only documents, records,
-the `make tree-report` target and one more bad input of `make views-fails`.
+hand-off views' checks and the spares report included. The figures below
+are of that run (`runs/r7-release-1.3.rst`). Later commits change only
+documents, records, the layout picture and the tie table of the spares
+report.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Power on the workload (release 1.2 target) | ≤ 47 mW | 46.06 mW at 115 MHz (59.44 mW in release 1.1) | sign-off `power`, `power_mw` |
-| Clock network power (release 1.2 target) | ≤ 10 mW | 9.42 mW (22.63 mW in release 1.1) | sign-off `power`, `clock_power_mw` |
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.183 ns | sign-off `slack`, both modes |
-| Hold at the fast corner | slack ≥ 0 | +0.079 ns (+0.227 ns at slow) | sign-off `slack`, both modes |
-| AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met (shift setup +16.207 ns) | sign-off `slack` |
+| Power on the workload (release target) | ≤ 47 mW | 45.92 mW at 115 MHz (46.06 mW in release 1.2) | sign-off `power`, `power_mw` |
+| Clock network power (release target) | ≤ 10 mW | 9.29 mW (9.42 mW in release 1.2) | sign-off `power`, `clock_power_mw` |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.521 ns | sign-off `slack`, both modes |
+| Hold at the fast corner | slack ≥ 0 | +0.085 ns (+0.226 ns at slow) | sign-off `slack`, both modes |
+| AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met (shift setup +16.166 ns) | sign-off `slack` |
 | Block cycles without stall | ≤ 4,700 | 4,608 | bench `workload`, goal `bench_block_cycles` |
 | Die area | ≤ 2,411,200 um2 | 2,411,196 um2 (1,719.36 x 1,402.38 um, aspect 1.23) | goal `die_area_um2` |
-| Clock insertion delay, slow corner | ≤ 2.7 ns | 1.954 ns (`clk`), 1.573 ns (`aclk`) | `make insertion-delay` |
-| Clock insertion delay, fast corner | reported | 0.928 ns (`clk`), 0.677 ns (`aclk`) | `make insertion-delay` |
-| Port-register skew, slow corner | ≤ 0.5 ns (`clk`), ≤ 0.52 ns (`aclk`) | 0.455 ns, 0.300 ns | sign-off `clocks` |
-| Clock slew at the typical corner | ≤ 150 ps | 86.0 ps | sign-off `clocks` |
-| Utilization (cells and macros over the core) | 54% | 54.1% placed, 55.7% final | flow at placement; sign-off `placement` |
-| Static IR drop per rail | ≤ 3% | 0.14% (1.7 mV) | sign-off `ir` |
-| Slew, capacitance, fanout | kit and SDC limits | met; worst SRAM input 0.408 ns against 0.595 ns at slow | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
-| Cells as placed | about 29,000 | 32,064 placed, 34,551 final | flow; sign-off `placement` |
+| Clock insertion delay, slow corner | ≤ 2.7 ns | 1.881 ns (`clk`), 1.536 ns (`aclk`) | `make insertion-delay` |
+| Clock insertion delay, fast corner | reported | 0.884 ns (`clk`), 0.659 ns (`aclk`) | `make insertion-delay` |
+| Port-register skew, slow corner | ≤ 0.5 ns (`clk`), ≤ 0.52 ns (`aclk`) | 0.365 ns, 0.272 ns | sign-off `clocks` |
+| Clock slew at the typical corner | ≤ 150 ps | 81.0 ps | sign-off `clocks` |
+| Utilization (cells and macros over the core) | 54% | 53.4% placed, 54.9% final | flow at placement; sign-off `placement` |
+| Static IR drop per rail | ≤ 3% | 0.10% (1.2 mV) | sign-off `ir` |
+| Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules not yet run on release 1.3 | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
+| Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow; sign-off `placement` |
+| Tie cells (release target) | ≤ 8 loads each, within the plan's distance | 941 (4,688 in release 1.2); farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
+| Spare cells (release target) | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um | `make spares-report` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
 | Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (30 of 30 with `--seed 2`) | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Timing models against flat timing | within 15 ps | passed at both corners | `make views` |
 
-## Release 1.2
+## Release 1.3
 
-Version 1.2 is the database of the `make signoff` run at `faacb06`. It
-rebuilds the clock tree for power with the RTL, the ports, the outline and
-the sign-off configuration unchanged. The tree is built from `buf_4` in
-place of `buf_16`, with a repeater every 300 um in place of 100 um, and
-every register group of both clocks is balanced to the registers behind the
-clock gates (`doc/plan.rst`, Clock tree). The clock network fell from 22.63
-to 9.42 mW and the workload's power from 59.44 to 46.06 mW.
+Version 1.3 is the database of the `make signoff` run at `461055d`. It
+readies the block for changes after it is frozen in the chip, with the RTL,
+the ports, the outline, the bench and the sign-off configuration unchanged
+(`doc/plan.rst`, Ties and spares).
 
-That run took 79 minutes on this machine (15 cores of an AMD EPYC, 47 GiB,
-nothing else running): the flow 45 min 11 s, the ECO 11 min 51 s, and
-sign-off with the project's own checks 22 min 10 s. Release 1.1's run took
-81 min 32 s here (44:23, 13:33, 23:36), and the same command took 1 h 55 min
-on another machine of this kind. `make views FLOW_VARIANT=base_eco` writes
-the hand-off set to `build/views/` after `make insertion-delay
-FLOW_VARIANT=base_eco` (both run inside `make signoff`):
+- Tie cells are shared right after global placement, up to 8 loads each
+  within 40 um of a seed pin (25 um at the SRAM pins), so 941 tie cells
+  remain of 4,688.
+- 60 groups of spare cells are placed after detailed placement and fixed:
+  a scan flop, a `buf_8`, `nand2`, `inv`, `xor2`, `nor2`, `o21ai`,
+  `a21oi` and three tie cells each, all inputs tied low by the group's own
+  tie cells. They are named `spare_gNN_*` in the netlist and the views, and
+  shown green in the layout picture.
+- The input port buffer of `vis_ready`, whose loads lie beyond `u_lane1`
+  from its pin, is now a `buf_8`. The route detours 1,687 um round the SRAM
+  while placement estimated 508 um, and the repairs had left a `buf_2` at
+  351 fF. The path went from +0.183 to +1.001 ns.
+
+That run took 86 min 25 s on this machine (15 cores of an AMD EPYC,
+47 GiB): the flow 45 min 10 s, beside another run's ECO and sign-off, the
+ECO 19 min 25 s, and sign-off with the project's own checks 21 min 50 s.
+Release 1.2's run took 79 min 12 s here (45:11, 11:51, 22:10).
+
+The same database passed `signoff run signoff/lagcorr.toml --release`
+(SIGNOFF PASS, 30 checks, 12 min 45 s).
+
+## Hand-off views and releases
+
+`make views FLOW_VARIANT=base_eco` writes the hand-off set to
+`build/views/` after `make insertion-delay FLOW_VARIANT=base_eco` (both run
+inside `make signoff`):
 
 | View | File |
 |---|---|
@@ -73,14 +92,15 @@ FLOW_VARIANT=base_eco` (both run inside `make signoff`):
 | Insertion delay report | `insertion_delay.rpt` |
 
 `doc/integration.rst` tells chip integration how to place, power, clock and
-time the four instances from these views, and gives what the views were
-checked against.
+time the four instances from these views, what the spare cells are, and
+what the views were checked against.
 
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
 | 1.0 | `e34b22d` | SIGNOFF PASS, release bars passed; the fast model missed flat timing by 15.5 ps at `vis_data[25]` | first release of the full-size block with scan, clock tree, ECO and hand-off views |
 | 1.1 | `9eb194c` | SIGNOFF PASS, release bars passed, every own check passed | port buffers at their pins, so the models match flat timing; Metal5 estimated at its extracted capacitance |
-| 1.2 | `faacb06` | SIGNOFF PASS, release bars passed, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW |
+| 1.2 | `faacb06` | SIGNOFF PASS, release bars passed, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW (`runs/r6-release-1.2.rst`) |
+| 1.3 | `461055d` | SIGNOFF PASS, release bars passed, every own check passed | shared tie cells (941 of 4,688), 60 spare groups, `buf_8` at `vis_ready`; 45.92 mW, setup +0.521 ns |
 
 Each release rebuilds from its own commit with the same command.
 
@@ -88,26 +108,33 @@ Each release rebuilds from its own commit with the same command.
 
 Closed: the specification, the reference model and the testbench; the
 full-size RTL (frozen at `087af6a`); the flow from synthesis to GDS with scan,
-a clock tree planned for power, and a scripted ECO that takes further rounds;
-every check of the sign-off command; the project's own scan-shift,
-four-state, insertion-delay, reset-domain and view checks; the hand-off
-views (`make views`); the power targets of release 1.2.
+a clock tree planned for power, shared tie cells, spare cells, and a scripted
+ECO that takes further rounds; every check of the sign-off command; the
+project's own scan-shift, four-state, insertion-delay, reset-domain, spares
+and view checks; the hand-off views (`make views`); the power targets of
+release 1.2 and the tie and spare targets of release 1.3.
 
 Open: nothing in `signoff/pending`, and no own check fails. The kit's
 extra DRC rules are left out of the sign-off configuration, as a release of
 over 10,000 cells may; `make drc-full` ran them once on the database of
-release 1.2, with no marker (862 rules, 99 minutes on four cores). Known weaknesses, each in its
-record: the port-register skew of `clk` is 0.455 ns against 0.5 ns, the
-tightest margin of the release; the tree is finished after the builder by
-`flow/post_cts.tcl`, because the builder balances each clock alone and
-places its branch points without regard to the SRAM rows; the placement
-estimate reads those long clock branches at a third of their routed load,
-so the tree is judged at global route; a second ECO round estimates repaired
-nets from placement, because estimates from global routes stop there on
-RSZ-0074 for a reason not found; the flow's Metal5 value is a fit to this
-design's routes, and Metal2 and Metal4 stay at the platform's values, which
-read 30 to 50% above extraction (on the safe side); the survivors of the
-mutant draws are listed in `doc/verification.rst`.
+release 1.2 with no marker, and its run on release 1.3 had not finished at
+this commit, so they stand unchecked on release 1.3. Known weaknesses, each in its
+record: in a trial run of release 1.3 (r13b, without the `vis_ready`
+change) the ECO's incremental global route ended with overflow over
+`u_lane1` and `u_lane2` (GRT-0116), for a reason not found; the output nets
+of the stream pass the same closed gap as `vis_ready` and were not examined
+for the same detour; tie cells at the SRAM pin rows are pushed up to 73 um
+from their pins by the legalizer, which the plan bounds at 80 um; the tree
+is finished after the builder by `flow/post_cts.tcl`, because the builder
+balances each clock alone and places its branch points without regard to
+the SRAM rows; the placement estimate reads those long clock branches at a
+third of their routed load, so the tree is judged at global route; a second
+ECO round estimates repaired nets from placement, because estimates from
+global routes stop there on RSZ-0074 for a reason not found; the flow's
+Metal5 value is a fit to this design's routes, and Metal2 and Metal4 stay at
+the platform's values, which read 30 to 50% above extraction (on the safe
+side); the survivors of the mutant draws are listed in
+`doc/verification.rst`.
 
 ## Using the repository
 
@@ -125,6 +152,7 @@ kit in `$PDK_ROOT`.
 | `make final` | The whole flow to GDS |
 | `make signoff` | Rebuilds every result from a clean checkout and runs the whole sign-off and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
 | `make views` | The hand-off views and their checks |
+| `make spares-report` | The spare groups with their cells and places, the distance from every logic cell to its nearest group, and the tie cells by load |
 | `make tree-report` | The clock tree after the tree stage: cells by role and size, insertion by sink group at both corners, power with the workload's activity, hold misses and buffers by group, from placement and from global routes |
 | `make drc-full` | The kit's extra DRC rules, once, on the release database |
 | `make picture` | The layout picture from the final GDS |
@@ -145,10 +173,11 @@ once on a bad input kept under `tests/cases/`.
 | `make check-placed` | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply connected | `make test-placed` (a port the design lacks) |
 | `make model` | the reference model's hand-worked values | a wrong expected value |
 | `make reset-domains` | no register read by the other clock has an asynchronous reset (review row 9) | `make reset-domains-fails` (`STATUS.STOPPED` reset from `core_rst_n`) |
+| `make spares-report` | every logic cell within 150 um of a spare group; every spare fixed, tied low by its group and unloaded; every tie cell at most 8 loads, within 60 um (cell pins) and 80 um (SRAM pins) | `make spares-report-fails` (the group nearest the core's middle removed) |
 | `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins, an insertion report without the register mean) |
 
-Skew at the port registers is measured by the sign-off `clocks` check (0.455
-ns against its bound of 0.5 ns at the slow corner, release 1.2), so the
+Skew at the port registers is measured by the sign-off `clocks` check (0.365
+ns against its bound of 0.5 ns at the slow corner, release 1.3), so the
 project has no script of its own for it.
 Flat timing across levels does not arise, because the block is one level.
 

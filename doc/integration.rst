@@ -5,8 +5,8 @@ These notes tell you how to place and connect the four ``lagcorr`` instances
 in the SoC from the hand-off views alone. The block is a hard macro with its
 own clock tree, power grid and timing views, and you should need no timing
 exception of your own to close it. Every figure below comes from the release
-database of version 1.2 (the ``make signoff`` run at ``faacb06``, recorded in
-``runs/r6-release-1.2.rst``) unless it names another run.
+database of version 1.3 (the ``make signoff`` run at ``461055d``, recorded in
+``runs/r7-release-1.3.rst``) unless it names another run.
 
 Views
 -----
@@ -15,8 +15,8 @@ Views
 database of the flow variant ``FLOW_VARIANT``, and then checks it as chip
 integration uses it. Run ``make insertion-delay`` on the same database first,
 because its report is part of the set. On four threads the whole target took
-7 minutes in the release 1.2 run that gives the figures below, and ``make
-views-fails`` took another 25 seconds.
+6 minutes in the release 1.3 run that gives the figures below, and ``make
+views-fails`` took another 26 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +83,8 @@ specification against ``clk`` or ``aclk``, with a reference register
 registers. The reference register is the one nearest the mean at both
 corners. For a tool that takes no reference pin, the header gives the mean
 arrivals as numbers, counted from the clock ports with the assumed
-``sg13g2_buf_4`` driver included (1.748 ns slow and 0.693 ns fast for
-``clk``, 1.692 ns and 0.688 ns for ``aclk``).
+``sg13g2_buf_4`` driver included (1.742 ns slow and 0.691 ns fast for
+``clk``, 1.679 ns and 0.682 ns for ``aclk``).
 
 Placement
 ---------
@@ -121,7 +121,7 @@ The block's static IR drop is computed with a feed point at each such
 crossing, for TopMetal2 rows at y = 100 um and every 200 um after it, which
 leaves the outermost rows 100 um and 102.38 um from the edges
 (``scripts/power_sources.py`` writes these points as the sign-off
-``[power]`` sources). The block uses 0.14% (1.7 mV, sign-off ``ir``) of the
+``[power]`` sources). The block uses 0.10% (1.2 mV, sign-off ``ir``) of the
 3% that the specification allows on each rail, so the chip grid may use the
 rest. A denser chip grid only lowers the block's share.
 
@@ -150,39 +150,39 @@ balances the chip side to the same figure.
      - Balance to
      - Latest sink
    * - ``clk``, slow
-     - 1.547 ns
-     - 1.954 ns
+     - 1.550 ns
+     - 1.881 ns
    * - ``clk``, fast
-     - 0.659 ns
-     - 0.928 ns
+     - 0.661 ns
+     - 0.884 ns
    * - ``aclk``, slow
-     - 1.522 ns
-     - 1.573 ns
+     - 1.506 ns
+     - 1.536 ns
    * - ``aclk``, fast
-     - 0.656 ns
-     - 0.677 ns
+     - 0.646 ns
+     - 0.659 ns
 
 The figures count from the block's clock pin, without the port driver that
-the block's constraints assume (0.131 ns for ``clk`` and 0.117 ns for
-``aclk`` at the slow corner). The mean covers the clock pins of the
+the block's constraints assume (0.124 ns for both ``clk`` and ``aclk``
+at the slow corner). The mean covers the clock pins of the
 registers alone (3,360 on ``clk`` and 176 on ``aclk``), which are the
 registers among which the block's constraints choose the reference register
 of every port budget. The clock gates and the SRAM clock pins are left out.
 Together they take the clock earlier than the registers and pull the
-report's mean over every sink 11 ps early (1.536 ns for ``clk`` at the slow
+report's mean over every sink 12 ps early (1.538 ns for ``clk`` at the slow
 corner), so do not balance to that mean. The latest sink may be at most
 2.7 ns at the slow corner.
 
 The flow balances the ``aclk`` registers to the same target as the ``clk``
-registers, so the two register means are 25 ps apart at the slow corner and
-3 ps apart at the fast corner. Each clock's port budgets still count from
+registers, so the two register means are 44 ps apart at the slow corner and
+15 ps apart at the fast corner. Each clock's port budgets still count from
 its own mean.
 
 The report times the wires at the nominal values of the kit's extraction
 rules and without derates. The timing models, sign-off's ``clocks`` check
 and the header of the constraints files use the wire capacitance of each
 corner instead, and the header and sign-off count the port driver in. Their
-means therefore differ from the table by the driver and by up to 70 ps
+means therefore differ from the table by the driver and by up to 68 ps
 (``clk`` at the slow corner).
 
 Each budget below counts from the register mean of its clock.
@@ -247,6 +247,40 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
 four reset synchronizer flops are not scanned. A build writes the order of
 every chain to ``scan_chains.txt`` beside the flow's results.
 
+Spare cells
+-----------
+
+The block holds 60 groups of spare cells for changes that touch only the
+metal and via layers after the base layers are frozen. Every logic cell lies
+within 150 um (Manhattan) of a group's middle. The groups are the green
+marks in the layout picture, and ``make spares-report`` lists each group
+with its place and cells in ``build/checks/spares/lagcorr_spares.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell in each group
+     - Instance
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - ``spare_gNN_flop``
+   * - ``sg13g2_buf_8``
+     - ``spare_gNN_buffer``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_xor2_1``
+     - ``spare_gNN_nand2``, ``_nor2``, ``_inv``, ``_xor2``
+   * - ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - ``spare_gNN_o21ai``, ``_a21oi``
+   * - ``sg13g2_tielo`` (three)
+     - ``spare_gNN_tie_0`` to ``_2``
+
+Every input of a spare is tied low by its own group, over the nets
+``spare_gNN_low_0`` to ``_2``, and no output has a load. The flop's clock and
+reset are among the tied inputs, so it is held at 0 and is on no scan chain.
+The spares appear in ``lagcorr.v``, in the GDS and in the SPEF, and the
+timing models do not see them, because nothing of theirs reaches a port. A
+change inside the block is the block's own ECO, made on its routed database
+and followed by its sign-off. You need no action for the spares at the
+top, and the abstract obstructs them like the rest of the block.
+
 Limits of the timing models
 ---------------------------
 
@@ -257,14 +291,14 @@ on setup, hold and clock-to-output, but they leave out four things:
   arcs, because the functional constraints hold them at 0. Time scan shift
   with ``lagcorr_shift.sdc`` on the netlist, or keep the scan ports to the
   specification's 10 ns of 40 ns. Flat timing of the block in shift mode
-  leaves 28.04 ns of setup and 0.096 ns of hold at ``scan_in`` and 27.92 ns
-  and 0.207 ns at ``scan_out`` (worst of both corners).
+  leaves 28.16 ns of setup and 0.085 ns of hold at ``scan_in`` and 27.87 ns
+  and 0.206 ns at ``scan_out`` (worst of both corners).
 * They leave out the block's 5% derate. A derate that you set scales the
   block's clock-to-output arcs, but not its setup and hold arcs.
 * Each output has one clock-to-output arc, the latest. ``irq`` can change up
-  to 0.692 ns (slow) and 0.284 ns (fast) before that arc, because its latest
+  to 0.819 ns (slow) and 0.348 ns (fast) before that arc, because its latest
   path starts at the ``aresetn`` synchronizer. Some AXI4-Lite handshake
-  outputs can change up to 0.803 ns and 0.320 ns early for the same reason,
+  outputs can change up to 0.861 ns and 0.358 ns early for the same reason,
   but no earlier than the class's earliest output, so the class's hold slack
   is right.
 * They assume a sharp edge at ``clk`` and ``aclk``.
@@ -284,40 +318,40 @@ omitted part of the slack free at these ports when you time with the models.
      - Slack with the models, setup / hold
      - Margin, setup / hold
    * - ``smp_*`` inputs
-     - 0.220 ns
+     - 0.229 ns
      - 0.077 ns
-     - 3.548 / 0.243 ns
-     - 3.328 / 0.166 ns
+     - 3.574 / 0.276 ns
+     - 3.345 / 0.199 ns
    * - ``vis_ready``
-     - 0.331 ns
-     - 0.097 ns
-     - 0.511 / 0.672 ns
-     - 0.180 / 0.575 ns
+     - 0.294 ns
+     - 0.089 ns
+     - 1.302 / 0.466 ns
+     - 1.008 / 0.377 ns
    * - ``vis_*`` outputs
-     - 0.109 ns
-     - 0.025 ns
-     - 1.724 / 0.371 ns
-     - 1.615 / 0.346 ns
+     - 0.105 ns
+     - 0.024 ns
+     - 1.796 / 0.352 ns
+     - 1.691 / 0.328 ns
    * - ``s_axi_*`` inputs
-     - 0.262 ns
+     - 0.263 ns
      - 0.075 ns
-     - 7.107 / 0.185 ns
-     - 6.845 / 0.110 ns
+     - 7.068 / 0.195 ns
+     - 6.805 / 0.120 ns
    * - ``s_axi_*`` outputs
-     - 0.086 ns
+     - 0.090 ns
      - 0.012 ns
-     - 7.470 / 0.132 ns
-     - 7.384 / 0.120 ns
+     - 7.390 / 0.127 ns
+     - 7.300 / 0.115 ns
    * - ``irq``
-     - 0.076 ns
-     - 0.014 ns and 0.284 ns of early change
-     - 7.666 / 0.438 ns
-     - 7.590 / 0.140 ns
+     - 0.080 ns
+     - 0.014 ns and 0.348 ns of early change
+     - 7.584 / 0.489 ns
+     - 7.504 / 0.127 ns
 
 The derate columns are the change in the worst slack of each class when
 ``scripts/check_sdc.tcl`` takes the derates off ``lagcorr_func.sdc``. At the
-slow corner the hold margin is larger in every class (0.110 ns is the
-smallest above, 0.319 ns the smallest there).
+slow corner the hold margin is larger in every class (0.115 ns is the
+smallest above, 0.340 ns the smallest there).
 
 Checks of the views
 -------------------
@@ -366,7 +400,7 @@ Every check is seen to fail on a bad view in ``make views-fails``.
 
 The constraints check reads the standalone file in a session of its own,
 with nothing else, and the block's constraints in another. Their slack
-differs only on port paths, by at most 1.9 ps, because the block's
+differs only on port paths, by at most 0.6 ps, because the block's
 constraints pick the reference register at the one corner loaded.
 
 .. list-table::
@@ -379,23 +413,23 @@ constraints pick the reference register at the one corner loaded.
      - Largest change
    * - ``func``, slow
      - 7,870 / 7,864
-     - 0.183 / 0.181 ns
-     - 0.227 ns
-     - 1.9 ps
+     - 0.521 / 0.521 ns
+     - 0.226 ns
+     - 0.6 ps
    * - ``func``, fast
      - 7,870 / 7,864
-     - 2.628 / 2.628 ns
-     - 0.079 ns
+     - 2.843 / 2.843 ns
+     - 0.085 ns
      - 0.4 ps
    * - ``shift``, slow
      - 7,868 / 7,699
-     - 16.207 / 16.207 ns
-     - 0.227 ns
-     - 1.9 ps
+     - 16.166 / 16.166 ns
+     - 0.226 ns
+     - 0.6 ps
    * - ``shift``, fast
      - 7,868 / 7,699
-     - 18.486 / 18.486 ns
-     - 0.079 ns
+     - 18.469 / 18.469 ns
+     - 0.085 ns
      - 0.4 ps
 
 The model check times each port of the four classes alone, in a wrapper
@@ -410,34 +444,34 @@ of any port.
      - Hold, slow / fast
      - Clock to output, slow / fast
    * - ``smp_*``
-     - 0.7 / 0.5 ps
-     - 0.7 / 0.4 ps
+     - 0.8 / 0.4 ps
+     - 0.8 / 0.5 ps
      -
    * - ``vis_*``
-     - 0.0 / 0.1 ps
-     - 0.1 / 0.2 ps
-     - 0.8 / 0.8 ps
+     - 0.6 / 0.3 ps
+     - 0.3 / 0.2 ps
+     - 0.6 / 0.8 ps
    * - ``s_axi_*``
      - 0.3 / 0.2 ps
-     - 0.4 / 0.2 ps
-     - 1.0 / 0.9 ps
+     - 0.3 / 0.2 ps
+     - 1.0 / 1.0 ps
    * - ``irq``
      -
      -
-     - 0.4 / 0.4 ps
+     - 0.5 / 0.4 ps
 
 The integration check balances the chip's registers to the register mean
 of the report (under Clocks) and applies the 5% derate at the chip. It fails
-on a report without that column. On the release 1.2 views it found all 888
+on a report without that column. On the release 1.3 views it found all 888
 pins on their edges, all 180 TopMetal1 straps met, and no unconstrained
-endpoint among 880. The worst slack was 0.511 ns of setup (``vis_ready``)
-and 0.444 ns of hold (``s_axi_*`` outputs) at the slow corner, and 2.729 ns
-of setup (``vis_ready``) and 0.132 ns of hold (``s_axi_*`` outputs) at the
+endpoint among 880. The worst slack was 1.302 ns of setup (``vis_ready``)
+and 0.425 ns of hold (``s_axi_*`` outputs) at the slow corner, and 2.938 ns
+of setup (``vis_ready``) and 0.127 ns of hold (``s_axi_*`` outputs) at the
 fast corner.
 
 The tables of this section and of the models' limits come from ``make
-views`` inside the ``make signoff`` run of release 1.2 (``faacb06``,
-``runs/r6-release-1.2.rst``), on the flow variant ``base_eco``. Every check
+views`` inside the ``make signoff`` run of release 1.3 (``461055d``,
+``runs/r7-release-1.3.rst``), on the flow variant ``base_eco``. Every check
 of the views passed there, and every bad view of ``make views-fails``
 failed. Release 1.0 had long port nets, and its fast model was 15.5 ps off
 flat timing at ``vis_data[25]``. Each port now has its buffer at the pin,

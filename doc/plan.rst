@@ -616,7 +616,12 @@ from macros and hard blockages. A group is added at any logic still more
 than 146 um from every group. The cells around the groups are then
 legalized again. Every logic cell must lie within 150 um of a group's
 middle, and the 4 um left over cover the cells that the tree and the repairs
-add later.
+add later. On release 1.3 this gave 60 groups (57 from the tiling and 3 at
+logic left beyond reach), 660 cells and 9,689 um2, which is 1.94% of the
+final standard-cell area, and the farthest logic cell is 143.3 um from its
+nearest group. The logic is spread thinly near the core's edges and between
+the SRAMs, so the groups cover the whole free core and not only the dense
+middle.
 
 Every spare is placed as fixed (``FIRM``), so no legalization moves it, and
 every spare but the flop, and every spare tie net, is ``dont_touch``, so

@@ -318,7 +318,18 @@ on release 1.3.
 What was not run or not met
 ---------------------------
 
-The cause of r13b's ECO overflow was not found. The output nets of the
-stream (``vis_*``) pass the same gap as ``vis_ready`` and were not examined
-for the same detour. The spare report's tie table (tie cells by load) was
+The cause of r13b's ECO overflow was not found.
+
+The stream's other ports share ``vis_ready``'s detour. On the release
+database (``report_wire_length`` of the net between each port buffer and
+the logic), 26 of the 214 buffered port nets route more than twice their
+bounding box, and all are stream ports: ``vis_valid``, ``vis_ready`` and 24
+of the 32 ``vis_data`` outputs, at 1.6 to 1.9 mm routed against 0.37 to
+0.77 mm, 2.2 to 4.6 times. The stream registers sit north of ``u_lane1``
+while the pins are in the gap that the core's east edge closes. Every one
+meets sign-off's slew, capacitance and timing (the ``vis_*`` outputs keep
+1.796 ns of setup with the models at the slow corner), so nothing was
+changed. Stream pins nearer the stream logic, or the logic at the gap's west
+mouth, would save about 1.2 mm of wire on each of these nets. That is a
+floorplan change and was not tried. The spare report's tie table (tie cells by load) was
 added after the release run and read from the same database.

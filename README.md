@@ -121,9 +121,10 @@ release 1.2 with no marker, and its run on release 1.3 had not finished at
 this commit, so they stand unchecked on release 1.3. Known weaknesses, each in its
 record: in a trial run of release 1.3 (r13b, without the `vis_ready`
 change) the ECO's incremental global route ended with overflow over
-`u_lane1` and `u_lane2` (GRT-0116), for a reason not found; the output nets
-of the stream pass the same closed gap as `vis_ready` and were not examined
-for the same detour; tie cells at the SRAM pin rows are pushed up to 73 um
+`u_lane1` and `u_lane2` (GRT-0116), for a reason not found; the other stream
+ports share the detour of `vis_ready` (26 port nets, all of the stream,
+route 1.6 to 1.9 mm at 2.2 to 4.6 times their bounding box, within every
+limit), which only a floorplan change would remove; tie cells at the SRAM pin rows are pushed up to 73 um
 from their pins by the legalizer, which the plan bounds at 80 um; the tree
 is finished after the builder by `flow/post_cts.tcl`, because the builder
 balances each clock alone and places its branch points without regard to

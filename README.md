@@ -19,8 +19,8 @@ clean checkout of `461055d` with `build/` empty, gave SIGNOFF PASS at the
 frozen outline, and every one of the project's own checks passed, the
 hand-off views' checks and the spares report included. The figures below
 are of that run (`runs/r7-release-1.3.rst`). Later commits change only
-documents, records, the layout picture and the tie table of the spares
-report.
+documents, records, the layout picture with its script and target, and the
+tie table of the spares report.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|

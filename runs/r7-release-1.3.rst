@@ -268,7 +268,9 @@ The cells as placed are the flow's count after detailed placement
 14 wire repeaters and 2 load buffers (``buf_8``), 6 fanout buffers
 (``buf_1``) and 22 antenna diodes, and no clock-pin or SRAM-input buffer. No
 ECO cell is driven by a spare tie net, and every spare is still fixed and
-tied by its own group (``make spares-report``).
+tied by its own group (``make spares-report``). Its failing case removed
+``spare_g24``, the group nearest the core's middle, and found 779 logic
+cells beyond 150 um, the farthest at 220.3 um.
 
 The worst setup path (functional mode, slow corner) now runs from the
 scheduler's unload index to a lane's partial select, through a chain of

@@ -313,9 +313,13 @@ than it would be alone (r13c's flow, beside r13b's, took 43 min 55 s).
 --out build/signoff/release`` on the same database gave SIGNOFF PASS, 30
 checks passed (frozen, rebuilt, levels and faults not applicable), in
 12 min 45 s. ``make drc-full`` (the kit's extra DRC rules, -j 4, its own
-``--out``) was started on the same database after the run. It had not
-finished when this record was written, so the extra rules stand unchecked
-on release 1.3.
+``--out``) on the same database passed: 862 rules, no marker, 119 min
+(7,126 s), the kit's memories checked as black boxes and density not
+checked, as in earlier releases.
+
+::
+
+   PASS  drc          3 of 3 items passed, 7126 s
 
 What was not run or not met
 ---------------------------

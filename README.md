@@ -38,7 +38,7 @@ tie table of the spares report.
 | Utilization (cells and macros over the core) | 54% | 53.4% placed, 54.9% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.10% (1.2 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra rules not yet run on release 1.3 | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
+| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
 | Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow; sign-off `placement` |
 | Tie cells (release target) | ≤ 8 loads each, within the plan's distance | 941 (4,688 in release 1.2); farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
 | Spare cells (release target) | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um | `make spares-report` |
@@ -117,8 +117,7 @@ release 1.2 and the tie and spare targets of release 1.3.
 Open: nothing in `signoff/pending`, and no own check fails. The kit's
 extra DRC rules are left out of the sign-off configuration, as a release of
 over 10,000 cells may; `make drc-full` ran them once on the database of
-release 1.2 with no marker, and its run on release 1.3 had not finished at
-this commit, so they stand unchecked on release 1.3. Known weaknesses, each in its
+release 1.3, with no marker (862 rules, 119 minutes on four cores). Known weaknesses, each in its
 record: in a trial run of release 1.3 (r13b, without the `vis_ready`
 change) the ECO's incremental global route ended with overflow over
 `u_lane1` and `u_lane2` (GRT-0116), for a reason not found; the other stream

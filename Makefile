@@ -6,7 +6,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/lagcorr.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help bench bench-ci early four-state-ci check ci signoff signoff-run drc-full picture clean
+.PHONY: help bench bench-ci early four-state-ci check ci signoff signoff-start signoff-run drc-full picture clean
 
 help:
 	@echo "targets: model cases bench ci-flow ci signoff views clean (and the flow stages in flow/flow.mk)"
@@ -16,6 +16,7 @@ help:
 -include scripts/scripts.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/patch.mk
 
 # run the bench, mutants and coverage of the sign-off command on the RTL
 bench:
@@ -41,18 +42,38 @@ check: model cases-check bench-ci ci-flow early four-state-ci reset-domains rese
 ci:
 	bash .ci/run
 
-# rebuild everything from the committed files, then the whole sign-off and the project's own checks
-RELEASE_VARIANT := base_eco
+# Rebuild everything from the committed files: release 1.3's database, the
+# metal patch of release 1.4 beside the start database's sign-off, then the
+# whole sign-off and the project's own checks
+RELEASE_VARIANT := metal14
 
 signoff:
 	rm -rf build/flow build/signoff build/checks build/views
 	@echo "signoff: flow from $$(date -u +%T)"
 	$(MAKE) final
 	@echo "signoff: ECO from $$(date -u +%T)"
-	$(MAKE) eco ECO_FROM=base ECO_VARIANT=$(RELEASE_VARIANT)
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=base_eco
+	@echo "signoff: patch and start sign-off from $$(date -u +%T)"
+	$(MAKE) -j 2 patch signoff-start PATCH_FROM=base_eco PATCH_VARIANT=$(RELEASE_VARIANT)
 	@echo "signoff: sign-off and own checks from $$(date -u +%T)"
 	$(MAKE) signoff-run
 	@echo "signoff: done at $$(date -u +%T)"
+
+# Sign-off of the start database against release 1.3's RTL. The bench and its
+# netlist run are left out, since the cases follow release 1.4's ID.
+START_BUILD = build/signoff_start
+START_JOBS ?= 6
+START_CHECKS = design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+
+signoff-start: base-rtl
+	mkdir -p $(START_BUILD)
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  design['files'] = ['build/rtl-1.3/' + name.split('/')[-1] for name in design['files']]; \
+	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $(START_BUILD)/design.json
+	sed 's|^design = "design.json"$$|design = "$(START_BUILD)/design.json"|' $(SIGNOFF_CONFIG) > $(START_BUILD)/lagcorr.toml
+	grep -qx 'design = "$(START_BUILD)/design.json"' $(START_BUILD)/lagcorr.toml
+	signoff run $(START_BUILD)/lagcorr.toml -j $(START_JOBS) -D flow_variant=base_eco --only $(START_CHECKS) \
+	  --out $(SIGNOFF_OUT)/start
 
 # RECORD=1 writes the run's figures to runs/signoff.csv
 signoff-run:

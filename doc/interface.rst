@@ -338,8 +338,8 @@ in the table answers SLVERR, with read data 0, and changes nothing.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C43_0108
-     - [31:16] 0x4C43, [15:8] version 1, [7:0] tile rows (8)
+     - 0x4C43_0208
+     - [31:16] 0x4C43, [15:8] version (2), [7:0] tile rows (8)
    * - 0x04
      - ``CTRL``
      - RW
@@ -398,6 +398,24 @@ in the table answers SLVERR, with read data 0, and changes nothing.
      - 
      - Lane word at ``VIS_ADDR``; ``VIS_ADDR`` adds 1 (modulo 2,048) after
        each access that answers OKAY
+
+The version field of ``ID`` counts the releases that change what the block
+does. Each such release adds 1 to it, whatever masks the change needs, a
+metal-only revision included. Software can therefore tell the releases
+apart as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Version
+   * - 1.0 to 1.3
+     - 0x4C43_0108
+     - 1
+   * - 1.4
+     - 0x4C43_0208
+     - 2
 
 ``STATUS`` fields:
 

@@ -7,8 +7,13 @@ export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export WORK_HOME ?= $(PROJECT_HOME)/build/flow
 export FLOW_VARIANT ?= base
 
-# Sources and constraints
+# Sources and constraints. The base layers are release 1.3's, so the base
+# variant reads that release's RTL, which flow.mk rebuilds under build/.
+ifeq ($(FLOW_VARIANT),base)
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/build/rtl-1.3/*.v))
+else
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
+endif
 export SDC_FILE = $(PROJECT_HOME)/constraints/lagcorr.sdc
 
 # The SDC is read again after the tree, when SDC_FILE is no longer set.

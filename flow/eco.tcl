@@ -82,20 +82,7 @@ proc read_parasitics {folder} {
   }
 }
 
-# Each pin of a net with its cell, master and place
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+source $::env(PROJECT_HOME)/flow/eco_nets.tcl
 source $::env(PROJECT_HOME)/flow/eco_stale.tcl
 
 # Remove the fillers, then record every cell and the pins of every net
@@ -104,10 +91,7 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
+set pins_before [record_net_pins]
 
 set stale [stale_guides]
 if {[llength $stale] > 0} {
@@ -213,18 +197,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Destroy the wires of every net whose pins were added, removed, resized or moved
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "eco: $changed nets to route again"
+puts "eco: [llength [destroy_changed_wires $pins_before]] nets to route again"
 
 # Route the changed nets
 global_route -end_incremental

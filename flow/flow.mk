@@ -11,26 +11,40 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
 PLACED_DATABASE ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place cts route final gds unit-report ci-flow check-placed \
+.PHONY: base-rtl synth floorplan place cts route final gds unit-report ci-flow check-placed \
   check-floorplan test-placed test-floorplan report-timing tree-report
 
+# Rebuild release 1.3's RTL for the base layers: take the release 1.4 change
+# out of the present RTL and check every file against release 1.3's
+BASE_RTL = $(CURDIR)/build/rtl-1.3
+BASE_RTL_NEEDED = $(if $(filter base,$(FLOW_VARIANT)),base-rtl)
+
+base-rtl:
+	rm -rf $(BASE_RTL)
+	mkdir -p $(BASE_RTL)
+	cp rtl/*.v $(BASE_RTL)/
+	patch -s -R -p2 -d $(BASE_RTL) < flow/rtl-1.4.diff
+	cd $(BASE_RTL) && sha256sum --quiet --strict -c $(CURDIR)/flow/rtl-1.3.sha256
+	test $$(ls $(BASE_RTL)/*.v | wc -l) -eq $$(wc -l < flow/rtl-1.3.sha256)
+	@echo "base-rtl: release 1.3's RTL in $(BASE_RTL)"
+
 # Stages, each saving its database under build/flow
-synth:
+synth: $(BASE_RTL_NEEDED)
 	$(ORFS) synth
 
-floorplan:
+floorplan: $(BASE_RTL_NEEDED)
 	$(ORFS) floorplan
 
-place:
+place: $(BASE_RTL_NEEDED)
 	$(ORFS) place
 
-cts:
+cts: $(BASE_RTL_NEEDED)
 	$(ORFS) cts
 
-route:
+route: $(BASE_RTL_NEEDED)
 	$(ORFS) route
 
-final:
+final: $(BASE_RTL_NEEDED)
 	$(ORFS) finish
 
 gds: final
@@ -40,7 +54,7 @@ unit-report:
 	python3 flow/unit_report.py $(FLOW_REPORTS)
 
 # Synthesis through global placement, then the placed checks
-ci-flow:
+ci-flow: $(BASE_RTL_NEEDED)
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory unit-report check-placed check-floorplan test-placed test-floorplan
 

@@ -25,7 +25,8 @@ ERR_COUNT = 0x24
 VIS_ADDR = 0x28
 VIS_DATA = 0x2C
 
-ID_VALUE = 0x4C430108
+# version field [15:8]: 1 up to release 1.3, 2 from release 1.4
+ID_VALUE = 0x4C430208
 OKAY = 0
 SLVERR = 2
 

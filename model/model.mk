@@ -24,12 +24,20 @@ model:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
-# regenerate elsewhere and compare with the committed cases
+# regenerate elsewhere and compare with the committed cases. A locked case
+# may differ only in the lines listed with their reasons.
+CASES_LISTED = tests/cases/locked_differences.txt
+
 cases-check:
 	rm -rf $(VERIF_DIR)/cases
 	$(PYTHON) tests/cases/generate.py --out $(VERIF_DIR)/cases
-	for file in $(VERIF_DIR)/cases/*; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
-	@echo "cases: the committed cases match the model"
+	$(PYTHON) tests/cases/compare_cases.py $(VERIF_DIR)/cases tests/cases $(CASES_LISTED)
+	@echo "cases-check: expecting a failure with no line listed"
+	@if $(PYTHON) tests/cases/compare_cases.py $(VERIF_DIR)/cases tests/cases /dev/null > $(VERIF_DIR)/cases_unlisted.log; then \
+		echo "cases-check: FAIL, the comparison passed with no line listed"; exit 1; \
+	fi
+	@grep "^cases: FAIL" $(VERIF_DIR)/cases_unlisted.log
+	@echo "cases-check: the unlisted difference was refused"
 
 # one bench run under Verilator, for debugging
 $(SIM_DIR)/lagcorr_tb: tb/lagcorr_tb.sv $(wildcard rtl/*.v)

@@ -61,7 +61,9 @@ module axi_regs (
   localparam [5:0] ADDR_VIS_ADDR = 6'h0A;
   localparam [5:0] ADDR_VIS_DATA = 6'h0B;
 
-  localparam [31:0] ID_VALUE = 32'h4C43_0108;
+  // [15:8] counts the releases that change what the block does (interface
+  // description, Register map): 1 up to release 1.3, 2 from release 1.4
+  localparam [31:0] ID_VALUE = 32'h4C43_0208;
 
   localparam [1:0] RESP_OKAY = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;

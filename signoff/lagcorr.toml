@@ -8,12 +8,17 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-flow_variant = "base_eco"
+flow_variant = "metal14"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lagcorr/$flow_variant/6_final.gds"
+
+# Release 1.4 is a metal-only revision of release 1.3's final database
+[frozen]
+start = "build/flow/results/ihp-sg13g2/lagcorr/base_eco/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # modes
 [[mode]]

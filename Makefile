@@ -17,6 +17,7 @@ help:
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/patch.mk
+-include scripts/gds_layers.mk
 
 # run the bench, mutants and coverage of the sign-off command on the RTL
 bench:
@@ -82,6 +83,8 @@ signoff-run:
 	  $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory script-checks FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views views-fails FLOW_VARIANT=$(RELEASE_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory gds-layers gds-layers-case gds-layers-fails \
+	  GDS_AFTER=$(CURDIR)/build/flow/results/ihp-sg13g2/lagcorr/$(RELEASE_VARIANT)/6_final.gds || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules too, once on the release database. They run on

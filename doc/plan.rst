@@ -634,6 +634,161 @@ them. ``make spares-report`` checks on the final database that every spare
 is still fixed, tied low by its own group and has no load, and lists the
 groups with their cells and places.
 
+Metal-only changes
+------------------
+
+Once the chip's base layers are frozen, a change to the block's function is
+made in Metal1 to Metal5 and their vias alone. The cells stay where they
+are, with their masters, and the change is built from spare cells. Release
+1.4 is the first such change, and the steps below are the ones that it
+took.
+
+Finding the registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The new RTL is synthesized on its own (``make patch-synth``, the variant
+``metal14_synth``). Its registers are then given the instance names that
+the start database's synthesis gave them, matched by the register's output
+net (``flow/register_names.py``). Without this step, registers that
+synthesis names by number (``_43972_``) are numbered differently after any
+change, and the comparison pairs the wrong ones. ``make patch-registers``
+then runs sign-off's ``equiv`` check of the unpatched start database
+against that netlist. The registers whose next state differs are its
+failing points, and they are what the patch must reach. For release 1.4
+they were exactly ``u_axi_regs.rdata[8]`` and ``u_axi_regs.rdata[9]``.
+
+Mapping the change onto spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fan-in of each register is read in the start database's netlist, to
+the point where the old and the new function part. The change is written
+as a few gates of the kinds that the groups hold, and the nearest group
+with those kinds is taken. A spare replaces a gate of the old logic
+wherever it can, with the same inputs and one term more or less, because
+that needs no other gate. The gate that it replaces stays in place with
+its inputs moved to the group's tie net, so that every net keeps its
+fanout and the dead gate's output is constant.
+
+In release 1.3 the ``ID`` read sets ``rdata[8]`` through the ``a21oi``
+``_35928_``, whose ``B1`` is the decode of ``read_index`` 0 (net
+``_12143_``), and ``rdata[9]``'s read mux has no such term. The patch
+(``flow/patch_1.4.txt``) uses two spares of group 53, which stands
+44 to 54 um from those gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+     - Replaces
+   * - ``spare_g53_nand2``
+     - ``net11324`` (``read_index`` = 4), ``cfg_rx_mask[8]``
+     - ``_35931_/B`` (``rdata[8]``'s read mux)
+     - ``_35928_`` without the decode, so ``ID`` reads bit 8 as 0
+   * - ``spare_g53_a21oi``
+     - ``net11326`` (``read_index`` = 4), ``cfg_rx_mask[9]``, ``_12143_``
+     - ``_35920_/B`` (``rdata[9]``'s read mux)
+     - the ``nand2`` ``_35917_``, with the decode added, so ``ID`` reads bit 9 as 1
+
+The five tie connections of the two spares are cut (two on
+``spare_g53_low_0``, three on ``spare_g53_low_2``), and the five inputs of
+the two gates replaced go to ``spare_g53_low_2``. The patch file lists
+every cut with the net that the pin must be on, so it refuses any database
+but the one it was written for.
+
+When the nearest group lacks a kind, or has used it, the next group is
+taken. Group 54, the next one with a ``nand2`` and an ``a21oi`` here, is
+114 to 142 um away. Each extra 100 um of Metal2 or Metal3 adds 17 to
+18 fF and 150 to 250 ohm, which at the slow corner slows a ``nand2_1`` by
+about 0.08 ns and an ``a21oi_1`` by about 0.16 ns (the kit's tables at
+20 to 40 fF). A register read path such as this one, with 12.6 ns of
+slack, never notices that, but a ``clk`` path with 0.5 ns of slack would. Once a group
+has given up a kind, the logic around it is further from an unused one:
+after release 1.4, 552 logic cells are more than 150 um from an unused
+``nand2`` or ``a21oi`` (the farthest at 217.3 um). ``make spares-report``
+names those kinds and counts the cells.
+
+Routing without placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make patch`` (``flow/patch.mk`` and ``flow/patch.tcl``) starts from the
+start database's ``6_final.odb`` and never runs placement, legalization,
+repair or filler insertion. It opens an incremental global route, makes
+the cuts and connections, and removes the wires of each net whose pins
+changed. The global route is then closed, which routes only those nets.
+The stage writes that database and reports the changed paths from global
+routes, and with ``PATCH_STOP=global_route`` it stops there, so that a
+patch can be judged before detailed routing. Detailed routing and an
+extraction follow, and the stage fails if any cell was added, removed,
+moved, resized or given another orientation. It finishes as the flow does,
+with ``6_final`` views and the GDS of the variant ``metal14``, and
+``flow/patch_wires.py`` reports the wire and vias of every net that
+differs from the start.
+
+The detailed router, started on a routed database, also reworks some nets
+that the patch did not touch. The same run on the unchanged release 1.3
+database reworks 117 nets, with the same result in sign-off. These nets
+are counted in ``frozen``'s ``nets_rerouted``.
+
+Hold cannot be mended by a delay cell, and an antenna cannot take a diode.
+A spare on a path only adds delay, so a patch that replaces a gate of an
+existing path keeps that path's hold slack. If a new path is too fast, the
+patch must take a slower spare or a longer route, or pass through a spare
+buffer. The stage stops on any antenna violation. The router avoids most
+of them by its own layer choice, and a net that still breaks the rule must
+be taken up to a higher metal near the gate, in a patch of its own.
+
+Clocking a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is tied low. A change that needs a register
+connects it to the nearest leaf net of a free-running tree, one that
+reaches register clock pins through buffers alone, and never behind a
+clock gate. ``make spares-report`` gives, for each group, the nearest such
+net of ``clk`` and of ``aclk``, its distance from the flop's clock pin to
+the routed wire, its present sinks against the kit's fanout limit of 8,
+and the insertion delay of its sinks at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.3)
+     - ``clk``
+     - ``aclk``
+   * - Largest distance to the nearest leaf net
+     - 611.5 um (group 50)
+     - 1,222.5 um (group 18)
+   * - Median distance
+     - 52.9 um
+     - 507.2 um
+   * - Groups within 50 um, beyond 150 um
+     - 29, 14
+     - 6, 50
+   * - Nearest net already at 8 sinks
+     - 20 of 60 groups
+     - none
+   * - Insertion delay at the tap nets, slow corner (register mean)
+     - 1.506 to 1.879 ns (1.550)
+     - 1.244 to 1.535 ns (1.506)
+   * - The same at the fast corner
+     - 0.632 to 0.883 ns (0.661)
+     - 0.542 to 0.659 ns (0.646)
+
+A tap adds the flop's clock pin (2.79 fF) and its wire to the leaf. With
+the pin alone the leaf buffer slows by at most 3.9 ps at the slow corner,
+which every register on that leaf sees as skew against the others and
+within the hold margin. With the wire, the leaf's load grows by up to
+89 fF on ``clk`` and 188 fF on ``aclk``, and its delay by up to 0.11 and
+0.22 ns, which is more than the hold margin of the faster paths. A tap
+beyond about 50 um therefore needs a spare ``buf_8`` at the leaf and a
+check of hold on every register of that leaf. The ``aclk`` leaves lie
+only round the AXI4-Lite registers, so a new ``aclk`` register is best
+built from a group there. Where the nearest ``clk`` leaf already has 8
+sinks, the next one is at most 278.1 um away. The new register's arrival
+is the leaf's insertion delay, so a path to or from it is timed against
+the register mean as the report gives it.
+
 Size
 ----
 
@@ -687,7 +842,12 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit ``087af6a``. Later RTL changes need a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. The one change since then is release
+1.4, a metal-only revision that sets the version field of ``ID`` to 2 by
+the revision rule of the register map (interface description, Register
+map). Its base layers stay those of release 1.3, which the base variant
+still builds from release 1.3's RTL (``flow/rtl-1.4.diff`` taken back, and
+each file checked against ``flow/rtl-1.3.sha256``).
 
 The outline follows from the measured area. At placement the standard cells
 take 475,309 um2 and the macros 788,962 um2. At 54% utilization that asks for

@@ -85,25 +85,58 @@ reset-domains-fails:
 	  $(CHECK_BUILD)/reset_domains_fails/reset_domains.log
 	@echo "reset-domains-fails: failed as expected on u_pass_scheduler.sts_stopped"
 
-# Spare groups, their reach over the logic, and the tie cells by load kind
+# Spare groups, their reach over the logic, the tie cells by load kind and
+# the clock taps for the spare flops. The taps read the parasitics and
+# register means of insertion-delay, which must run first on the same database.
+SPARES_INPUTS = SPARES_DB=$(FLOW_RESULTS)/6_final.odb SPARES_TIMING=$(CHECK_BUILD)/insertion_delay
 SPARES_RUN = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/spares_report.tcl
 
 spares-report:
 	mkdir -p $(CHECK_BUILD)/spares
-	SPARES_DB=$(FLOW_RESULTS)/6_final.odb SPARES_REPORT=$(CHECK_BUILD)/spares/lagcorr_spares.rpt \
+	$(SPARES_INPUTS) SPARES_REPORT=$(CHECK_BUILD)/spares/lagcorr_spares.rpt \
 	  $(SPARES_RUN) > $(CHECK_BUILD)/spares/run.log 2>&1; status=$$?; \
-	  grep "^spares_report: \(FAIL\|PASS\|logic\|spare groups\|tie cells\)" $(CHECK_BUILD)/spares/run.log; \
+	  grep "^spares_report: \(FAIL\|PASS\|logic\|spare groups\|tie cells\|used\|lost\|taps\)" \
+	    $(CHECK_BUILD)/spares/run.log; \
 	  exit $$status
 
-# The same with the group nearest the middle of the core removed, which must fail
+# The same with a bad input, each of which must fail: the group nearest the
+# middle of the core removed, five spares of one group used with faults, a
+# nand2 removed from one group, and no timing from insertion-delay
+SPARES_FAILS = $(CHECK_BUILD)/spares_fails
+
 spares-report-fails:
-	mkdir -p $(CHECK_BUILD)/spares_fails
-	if SPARES_DB=$(FLOW_RESULTS)/6_final.odb SPARES_CASE=tests/cases/spares_group_removed.tcl \
-	    SPARES_REPORT=$(CHECK_BUILD)/spares_fails/lagcorr_spares.rpt $(SPARES_RUN) \
-	    > $(CHECK_BUILD)/spares_fails/run.log 2>&1; then \
+	mkdir -p $(SPARES_FAILS)/patch_faults $(SPARES_FAILS)/type_removed $(SPARES_FAILS)/no_timing
+	if $(SPARES_INPUTS) SPARES_CASE=tests/cases/spares_group_removed.tcl \
+	    SPARES_REPORT=$(SPARES_FAILS)/lagcorr_spares.rpt $(SPARES_RUN) \
+	    > $(SPARES_FAILS)/run.log 2>&1; then \
 	  echo "spares-report-fails: the removed group passed"; exit 1; fi
-	grep -q "^spares_report: FAIL .* um from every spare group" $(CHECK_BUILD)/spares_fails/run.log
+	grep -q "^spares_report: FAIL .* um from every spare group" $(SPARES_FAILS)/run.log
 	@echo "spares-report-fails: failed as expected"
+	if $(SPARES_INPUTS) SPARES_CASE=tests/cases/spares_patch_faults.tcl \
+	    SPARES_REPORT=$(SPARES_FAILS)/patch_faults/lagcorr_spares.rpt $(SPARES_RUN) \
+	    > $(SPARES_FAILS)/patch_faults/run.log 2>&1; then \
+	  echo "spares-report-fails: the faulty spares passed"; exit 1; fi
+	grep "^spares_report: FAIL spare_g53_nand2/B is unconnected" $(SPARES_FAILS)/patch_faults/run.log
+	grep "^spares_report: FAIL spare_g53_a21oi/A1 is not tied low by its group, and the output has no load" \
+	  $(SPARES_FAILS)/patch_faults/run.log
+	grep "^spares_report: FAIL spare_g53_inv/A is on case_undriven, which has no driver" \
+	  $(SPARES_FAILS)/patch_faults/run.log
+	grep "^spares_report: FAIL net11324 has 2 drivers" $(SPARES_FAILS)/patch_faults/run.log
+	grep "^spares_report: FAIL spare_g53_flop/CLK is tied low, which holds the used flop" \
+	  $(SPARES_FAILS)/patch_faults/run.log
+	@echo "spares-report-fails: the faulty spares failed as expected"
+	if $(SPARES_INPUTS) SPARES_CASE=tests/cases/spares_type_removed.tcl \
+	    SPARES_REPORT=$(SPARES_FAILS)/type_removed/lagcorr_spares.rpt $(SPARES_RUN) \
+	    > $(SPARES_FAILS)/type_removed/run.log 2>&1; then \
+	  echo "spares-report-fails: the removed nand2 passed"; exit 1; fi
+	grep "^spares_report: FAIL spare_g[0-9]* holds no nand2_1" $(SPARES_FAILS)/type_removed/run.log
+	@echo "spares-report-fails: the removed nand2 failed as expected"
+	if $(SPARES_INPUTS) SPARES_TIMING=$(SPARES_FAILS)/no_timing \
+	    SPARES_REPORT=$(SPARES_FAILS)/no_timing/lagcorr_spares.rpt $(SPARES_RUN) \
+	    > $(SPARES_FAILS)/no_timing/run.log 2>&1; then \
+	  echo "spares-report-fails: the missing timing passed"; exit 1; fi
+	grep "^spares_report: FAIL no insertion delay report" $(SPARES_FAILS)/no_timing/run.log
+	@echo "spares-report-fails: the missing timing failed as expected"
 
 # Every check above, with its failing case
 script-checks: scan-shift scan-shift-fails four-state four-state-fails insertion-delay \

@@ -51,7 +51,7 @@ def measure(lines, units):
             if previous is not None:
                 lengths[layer] += (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / units
             previous = point
-        after = statement[statement.rfind(")") + 1:].split() if ")" in statement else []
+        after = statement[statement.rfind(")") + 1:].replace(";", " ").split() if ")" in statement else []
         if after and after[0] not in ("RECT", "VIRTUAL", "+") and not after[0].startswith("("):
             vias[after[0]] += 1
     return lengths, vias
@@ -68,15 +68,30 @@ def main():
     if units != units_after:
         sys.exit("patch_wires: FAIL, the two DEF files have different units")
     changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
-    print(f"patch_wires: {len(changed)} nets differ: {' '.join(changed)}")
+    rewired = [name for name in changed if connections(before.get(name, [])) != connections(after.get(name, []))]
+    rerouted = [name for name in changed if name not in rewired]
+    print(f"patch_wires: {len(changed)} nets differ, {len(rewired)} with their pins changed: {' '.join(rewired)}")
+    print(f"patch_wires: {len(rerouted)} with the same pins, routed again: {' '.join(rerouted)}")
+    for title, names in (("nets with their pins changed", rewired), ("nets routed again with the same pins", rerouted),
+                         ("every net that differs", changed)):
+        report(title, names, before, after, units)
 
+
+def connections(lines):
+    """The pin list of a net, ahead of its routing"""
+    text = " ".join(lines)
+    return re.split(r"\+ (?:ROUTED|USE|SOURCE|FIXED|COVER|NOSHIELD)", text)[0]
+
+
+def report(title, names, before, after, units):
     totals = {"before": collections.Counter(), "after": collections.Counter()}
     via_totals = {"before": collections.Counter(), "after": collections.Counter()}
-    for name in changed:
+    for name in names:
         for side, nets in (("before", before), ("after", after)):
             lengths, vias = measure(nets.get(name, []), units)
             totals[side].update(lengths)
             via_totals[side].update(vias)
+    print(f"\n{title}: {len(names)}")
     print(f"{'layer':<10} {'before_um':>10} {'after_um':>10} {'added_um':>10}")
     for layer in sorted(set(totals["before"]) | set(totals["after"])):
         first, second = totals["before"][layer], totals["after"][layer]
@@ -87,7 +102,6 @@ def main():
     for via in sorted(set(via_totals["before"]) | set(via_totals["after"])):
         first, second = via_totals["before"][via], via_totals["after"][via]
         print(f"{via:<10} {first:10d} {second:10d} {second - first:10d}")
-
 
 if __name__ == "__main__":
     main()

@@ -631,8 +631,15 @@ that no repair resizes, removes or buffers them. The flop stays free of
 and a constant clock, so neither repair nor the tree touches it. The ECO locks and unlocks only cells that were ``PLACED``,
 so the spares stay fixed through it, and filler cells are placed around
 them. ``make spares-report`` checks on the final database that every spare
-is still fixed, tied low by its own group and has no load, and lists the
-groups with their cells and places.
+is still fixed. An unused spare must be tied low by its own group, have no
+load and be ``dont_touch``. A used spare must drive at least one load, and
+every input must be on a driven net, which may be a tie net, except the
+flop's clock and reset pins. A spare between the two, with an input cut
+and left open or an output with no load, fails the report. The report lists
+the groups with their cells and places, every used spare with its pins and
+loads, and, for each kind that a group has given up, the logic cells that
+are then more than 150 um from an unused one. Such cells are reported and
+do not fail the report, because a metal-only change cannot add a group.
 
 Metal-only changes
 ------------------

@@ -26,20 +26,25 @@ for inst in top.each_inst():
         outline.shapes(cells).insert(inst.bbox())
 
 # Mark each spare group from the spares report, whose group lines give
-# the box in um
+# the box in um, and the groups that a patch has used in another colour
 groups = picture.layer(204, 0)
-found = 0
+used_groups = picture.layer(205, 0)
 with open(spares) as report:
-    for line in report:
-        fields = line.split()
-        if len(fields) > 3 and fields[0].startswith("spare_g"):
-            left, bottom, right, upper = (float(value) / layout.dbu for value in fields[3].split(","))
-            box = pya.Box(int(left), int(bottom), int(right), int(upper))
+    lines = [line.split() for line in report]
+used = {fields[2] for fields in lines if len(fields) > 2 and fields[0] == "used" and fields[1].startswith("spare_g")}
+found = 0
+for fields in lines:
+    if len(fields) > 3 and fields[0].startswith("spare_g"):
+        left, bottom, right, upper = (float(value) / layout.dbu for value in fields[3].split(","))
+        box = pya.Box(int(left), int(bottom), int(right), int(upper))
+        if fields[0] in used:
+            outline.shapes(used_groups).insert(box.enlarged(int(14.0 / layout.dbu), int(14.0 / layout.dbu)))
+        else:
             outline.shapes(groups).insert(box.enlarged(int(8.0 / layout.dbu), int(8.0 / layout.dbu)))
-            found += 1
+        found += 1
 if found == 0:
     raise SystemExit(f"layout_picture: no spare group in {spares}")
-print(f"layout_picture: {found} spare groups marked")
+print(f"layout_picture: {found} spare groups marked, {len(used)} with used spares")
 
 marker = int(6.0 / layout.dbu)
 for pin_layer in ((10, 2), (30, 2)):
@@ -55,10 +60,10 @@ view.cellview(index).layout().assign(picture)
 view.cellview(index).set_cell_name(top.name)
 view.max_hier()
 
-# Show the die outline, the cells, the macros, the spare groups and the pins
+# Show the die outline, the cells, the macros, the spare groups, the used groups and the pins
 for source, fill, edge, pattern in (("203/0", "#ffffff", "#404040", 1), ("202/0", "#7f93b5", "#7f93b5", 0),
                                     ("200/0", "#f2c46d", "#9a6a10", 0), ("204/0", "#1e9e4a", "#0b5c27", 0),
-                                    ("201/0", "#d11f1f", "#d11f1f", 0)):
+                                    ("205/0", "#8e24aa", "#4a148c", 0), ("201/0", "#d11f1f", "#d11f1f", 0)):
     props = pya.LayerPropertiesNode()
     props.source = source
     props.fill_color = int(fill[1:], 16)

@@ -60,11 +60,12 @@ signoff:
 	$(MAKE) signoff-run
 	@echo "signoff: done at $$(date -u +%T)"
 
-# Sign-off of the start database against release 1.3's RTL. The bench and its
-# netlist run are left out, since the cases follow release 1.4's ID.
+# Sign-off of the start database against release 1.3's RTL. The bench, its
+# netlist run and the goal on the bench's block time are left out, since the
+# cases follow release 1.4's ID.
 START_BUILD = build/signoff_start
 START_JOBS ?= 6
-START_CHECKS = design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+START_CHECKS = design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 signoff-start: base-rtl
 	mkdir -p $(START_BUILD)

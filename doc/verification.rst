@@ -308,11 +308,24 @@ at about a fortieth of Verilator's speed.
 Results
 -------
 
-All nine runs pass on the RTL. Together they take 5.8 s of simulation under
-the sign-off command, against a budget of 40 s. Coverage and the first draw
-of mutants come from ``signoff run signoff/lagcorr.toml --only
-mutants,coverage``, and the second draw from the same command with
-``--seed 2``.
+Up to release 1.3 all nine runs pass on the RTL. Together they take 5.8 s
+of simulation under the sign-off command, against a budget of 40 s.
+Coverage and the first draw of mutants come from ``signoff run
+signoff/lagcorr.toml --only mutants,coverage``, and the second draw from the
+same command with ``--seed 2``.
+
+From release 1.4, ``ID`` reads 0x4C43_0208. The model gives that value, and
+the cases follow it, except one line of ``resets.ops.hex``: the read of
+``ID`` just after ``aresetn`` rises still expects 0x4C43_0108, because that
+case file is locked. The resets run therefore fails on that read, on the RTL
+and on both netlists, and sign-off's coverage and mutant checks, which need
+every run to pass first, stop there too. These items stand open in
+``signoff/pending``, and ``make cases-check`` lists the one line
+(``tests/cases/locked_differences.txt``) and fails on any other difference.
+With the model's line in a scratch copy of the project, the bench passed 13
+of 13 runs, coverage was 99.6% of lines and of branches, and 30 of 30 and 19
+of 20 mutants were caught, as in the table below, which was measured on
+release 1.3's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +356,7 @@ mutants,coverage``, and the second draw from the same command with
      - 14 of 20
 
 The two uncovered lines are the default arm of a case in ``axi_regs``
-(``rtl/axi_regs.v``, lines 217 and 218), which no run reaches. These mutants survive:
+(``rtl/axi_regs.v``, lines 219 and 220 from release 1.4), which no run reaches. These mutants survive:
 
 .. list-table::
    :header-rows: 1

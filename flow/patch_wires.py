@@ -70,11 +70,19 @@ def main():
     changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
     rewired = [name for name in changed if connections(before.get(name, [])) != connections(after.get(name, []))]
     rerouted = [name for name in changed if name not in rewired]
+    tapers = [name for name in rerouted if shapes(before[name]) == shapes(after[name])]
     print(f"patch_wires: {len(changed)} nets differ, {len(rewired)} with their pins changed: {' '.join(rewired)}")
     print(f"patch_wires: {len(rerouted)} with the same pins, routed again: {' '.join(rerouted)}")
+    print(f"patch_wires: {len(tapers)} of these differ only in the TAPER keyword, with the same shapes")
     for title, names in (("nets with their pins changed", rewired), ("nets routed again with the same pins", rerouted),
                          ("every net that differs", changed)):
         report(title, names, before, after, units)
+
+
+def shapes(lines):
+    """The routing statements of a net, in any order and without TAPER"""
+    text = " ".join(lines).replace(" TAPER", "")
+    return sorted(statement.strip().rstrip(";").strip() for statement in re.split(r"\+ ROUTED|\bNEW\b", text)[1:])
 
 
 def connections(lines):

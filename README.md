@@ -152,7 +152,10 @@ kit in `$PDK_ROOT`.
 | `make final` | The whole flow to GDS |
 | `make signoff` | Rebuilds every result from a clean checkout and runs the whole sign-off and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
 | `make views` | The hand-off views and their checks |
-| `make spares-report` | The spare groups with their cells and places, the distance from every logic cell to its nearest group, and the tie cells by load |
+| `make spares-report` | The spare groups with their cells and places, the spares that a patch has used, the distance from every logic cell to its nearest group and to an unused cell of each kind, each group's nearest `clk` and `aclk` leaf for a spare flop, and the tie cells by load |
+| `make patch` | The metal-only patch of release 1.4 (`flow/patch_1.4.txt`) on release 1.3's final database, routed without placement, with a check that no cell moved, changed or appeared (`PATCH_STOP=global_route` stops after global routing) |
+| `make patch-registers` | The registers whose next state the present RTL changes against the start database (sign-off's `equiv` on the unpatched layout) |
+| `make gds-layers` | The GDS layers that differ between two releases (`GDS_BEFORE`, `GDS_AFTER`), as a report |
 | `make tree-report` | The clock tree after the tree stage: cells by role and size, insertion by sink group at both corners, power with the workload's activity, hold misses and buffers by group, from placement and from global routes |
 | `make drc-full` | The kit's extra DRC rules, once, on the release database |
 | `make picture` | The layout picture from the final GDS |
@@ -173,7 +176,9 @@ once on a bad input kept under `tests/cases/`.
 | `make check-placed` | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply connected | `make test-placed` (a port the design lacks) |
 | `make model` | the reference model's hand-worked values | a wrong expected value |
 | `make reset-domains` | no register read by the other clock has an asynchronous reset (review row 9) | `make reset-domains-fails` (`STATUS.STOPPED` reset from `core_rst_n`) |
-| `make spares-report` | every logic cell within 150 um of a spare group; every spare fixed, tied low by its group and unloaded; every tie cell at most 8 loads, within 60 um (cell pins) and 80 um (SRAM pins) | `make spares-report-fails` (the group nearest the core's middle removed) |
+| `make spares-report` | every logic cell within 150 um of a spare group; every spare fixed; an unused spare tied low by its group and unloaded, a used one driven on every input and loaded; every tie cell at most 8 loads, within 60 um (cell pins) and 80 um (SRAM pins) | `make spares-report-fails` (the group nearest the core's middle removed; five faulty uses of group 53's spares; a group without its `nand2`; no insertion-delay timing) |
+| `make cases-check` | the committed cases equal the model's, but the lines listed in `tests/cases/locked_differences.txt` | the same comparison with no line listed |
+| `make gds-layers` | a report, not a check: the layers that differ between two GDS files | `make gds-layers-case` (a Metal3 square added and a Via2 cut removed: exactly those two layers), `make gds-layers-fails` (a missing, a truncated and a renamed file) |
 | `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins, an insertion report without the register mean) |
 
 Skew at the port registers is measured by the sign-off `clocks` check (0.365

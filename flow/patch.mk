@@ -70,9 +70,11 @@ patch: patch-synth
 	@test -z "$(PATCH_STOP)" || { echo "patch: stopped at $(PATCH_STOP)"; exit 0; }; \
 	  test -s $(PATCH_RESULTS)/6_1_fill.odb || { echo "patch: FAIL, no 6_1_fill.odb"; exit 1; }
 
-# Finish as the flow does: 6_final.odb, .def, .v and .spef, then the GDS
+# Finish as the flow does: 6_final.odb, .def, .v and .spef, then the GDS.
+# The GDS reads the final DEF, so the two steps run one after the other
+# even when make runs jobs side by side.
 	@test -n "$(PATCH_STOP)" || { echo "patch: final report and GDS"; \
-	  $(PATCH_ORFS) do-6_report do-gds > $(PATCH_LOGS)/6_patch_finish.log 2>&1 || \
+	  { $(PATCH_ORFS) do-6_report && $(PATCH_ORFS) do-gds; } > $(PATCH_LOGS)/6_patch_finish.log 2>&1 || \
 	  { echo "patch: FAIL, see $(PATCH_LOGS)/6_patch_finish.log"; exit 1; }; }
 	@test -n "$(PATCH_STOP)" || for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds; do \
 	  test -s $(PATCH_RESULTS)/$$view || { echo "patch: FAIL, $$view is missing"; exit 1; }; \

@@ -6,7 +6,50 @@ in the SoC from the hand-off views alone. The block is a hard macro with its
 own clock tree, power grid and timing views, and you should need no timing
 exception of your own to close it. Every figure below comes from the release
 database of version 1.3 (the ``make signoff`` run at ``461055d``, recorded in
-``runs/r7-release-1.3.rst``) unless it names another run.
+``runs/r7-release-1.3.rst``) unless it names another run. Release 1.4 is a
+metal-only revision of 1.3, and the next section says what it changes for
+you.
+
+Taking release 1.4
+------------------
+
+Release 1.4 changes only the version field of ``ID``, which reads
+0x4C43_0208 (interface description, Register map). It is built from release
+1.3's final database with two spare cells wired in by metal, and every cell
+of 1.3, fill included, keeps its place and master. To take 1.4 in place of
+1.3 you need the following (views of the ``make signoff`` run at
+``1b3bb2e`` against those of ``461055d``, ``runs/r8-release-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against 1.3
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4 differ (``make gds-layers``). Every
+       other layer of the block is the same, TopMetal1 and TopVia1
+       included, and no cell or device placement changed.
+   * - Abstract (``lagcorr.lef``)
+     - Identical, so pins, obstructions and supply pins are unchanged
+   * - Netlist (``lagcorr.v``)
+     - Two spares used (``spare_g53_nand2`` and ``spare_g53_a21oi``) and two
+       nets added (``patch_rdata8_rx_mask``, ``patch_rdata9_id``). Replace
+       it for your LVS and netlist simulation
+   * - Timing models
+     - Every value within 2.2 ps at the slow corner and 0.7 ps at the fast
+       corner of release 1.3's. Replace them, and time the top again
+   * - Constraints (``lagcorr_func.sdc``, ``lagcorr_shift.sdc``)
+     - The same budgets. The reference register for the mean arrival is
+       another register of the same arrival
+   * - Parasitics, insertion delay report
+     - Replace them. The register means move by 1 ps or less
+   * - GDS
+     - Replace it
+
+The two spares stand in group 53, north of the middle of the block, the
+purple mark in the layout picture. ``make spares-report`` lists them with
+their pins, and ``runs/r8-release-1.4.rst`` gives the wire that the patch
+added on each layer.
 
 Views
 -----
@@ -255,6 +298,7 @@ metal and via layers after the base layers are frozen. Every logic cell lies
 within 150 um (Manhattan) of a group's middle. The groups are the green
 marks in the layout picture, and ``make spares-report`` lists each group
 with its place and cells in ``build/checks/spares/lagcorr_spares.rpt``.
+Release 1.4 uses two of them (previous section).
 
 .. list-table::
    :header-rows: 1

@@ -734,9 +734,11 @@ with ``6_final`` views and the GDS of the variant ``metal14``, and
 differs from the start.
 
 The detailed router, started on a routed database, also reworks some nets
-that the patch did not touch. The same run on the unchanged release 1.3
-database reworks 117 nets, with the same result in sign-off. These nets
-are counted in ``frozen``'s ``nets_rerouted``.
+that the patch did not touch, and writes 63 clock nets back without their
+``TAPER`` keyword. The same run on the unchanged release 1.3 database
+reworks 54 nets, and the release 1.4 patch 55 besides its own 11. These
+nets are counted in ``frozen``'s ``nets_rerouted`` and change the same
+metal masks as the patch.
 
 Hold cannot be mended by a delay cell, and an antenna cannot take a diode.
 A spare on a path only adds delay, so a patch that replaces a gate of an

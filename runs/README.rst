@@ -252,6 +252,50 @@ this table.
      - 0 (sign-off ``drc``)
      - 54.9%
      - ``r7-release-1.3.rst``
+   * - p14a, first patch on release 1.3's database (development, 4 threads)
+     - working tree after ``4900212``
+     - GDS and sign-off; ``electrical`` failed on a fanout of 9 at ``place11325/X``
+     - 31,451
+     - +0.521 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     -
+     - 54.9%
+     - ``r8-release-1.4.rst``
+   * - p14b, gates replaced by spares with their inputs tied (development, 8 threads)
+     - ``1e198f6``
+     - GDS, full sign-off, SIGNOFF OPEN (bench, coverage, mutants, gatesim on the locked resets line)
+     - 31,451
+     - +0.522 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 54.9%
+     - ``r8-release-1.4.rst``
+   * - r14a (``make signoff``, clean checkout)
+     - ``ede21c1``
+     - patch routed; stopped at its GDS step (``do-gds`` before ``do-6_report`` under ``make -j 2``); start database's sign-off passed its 23 checks
+     - 31,451
+     - +0.521 (start database, sign-off)
+     - 0
+     - +0.085 (start database, sign-off)
+     - 0
+     - 0 (start database, sign-off ``drc``)
+     - 54.9%
+     - ``r8-release-1.4.rst``
+   * - release 1.4 (``make signoff``, clean checkout, and ``--release``)
+     - ``1b3bb2e``
+     - GDS, full sign-off, SIGNOFF OPEN (bench, coverage, mutants, gatesim on the locked resets line); release bars failed on the same
+     - 31,451
+     - +0.522 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 54.9%
+     - ``r8-release-1.4.rst``
 
 The tree runs of release 1.2 restart the tree stage alone from release
 1.1's placement. Their table, with clock buffers, power, insertion and hold

@@ -13,73 +13,93 @@ and six SRAM macros (two single-port 256x64 sample buffers and four two-port
 
 ## Targets and results
 
-The block is **signed off** as release 1.3. `make signoff JOBS=10
-FLOW_THREADS=8 ECO_THREADS=8 RECORD=1`, run end to end as one command in a
-clean checkout of `461055d` with `build/` empty, gave SIGNOFF PASS at the
-frozen outline, and every one of the project's own checks passed, the
-hand-off views' checks and the spares report included. The figures below
-are of that run (`runs/r7-release-1.3.rst`). Later commits change only
-documents, records, the layout picture with its script and target, and the
-tie table of the spares report.
+Release 1.3 (`461055d`) is the last release **signed off**: SIGNOFF PASS,
+the release bars and every own check passed (`runs/r7-release-1.3.rst`).
+
+Release 1.4 is a metal-only revision of release 1.3 on its spare cells, and
+sets the version field of `ID` to 2 (`doc/plan.rst`, Metal-only changes).
+`make signoff JOBS=10 FLOW_THREADS=8 ECO_THREADS=8 PATCH_THREADS=8
+RECORD=1`, run end to end as one command in a clean checkout of `1b3bb2e`
+with `build/` empty, gave **SIGNOFF OPEN**. Every check passed but the
+bench's resets run and the three checks that need every run to pass
+(coverage, mutants, gate-level simulation), which stand in
+`signoff/pending`. They fail on one line of a locked case file, the read of
+`ID` just after `aresetn` rises, which still expects version 1. With the
+line as the model gives it, they pass (`doc/verification.rst`). Release 1.4
+is therefore not signed off until that case file leaves the lock. Every
+one of the project's own checks passed. The figures below are of that run
+(`runs/r8-release-1.4.rst`), with release 1.3's in brackets where they
+differ. Later commits change only documents, records and the layout
+picture.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Power on the workload (release target) | ≤ 47 mW | 45.92 mW at 115 MHz (46.06 mW in release 1.2) | sign-off `power`, `power_mw` |
-| Clock network power (release target) | ≤ 10 mW | 9.29 mW (9.42 mW in release 1.2) | sign-off `power`, `clock_power_mw` |
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.521 ns | sign-off `slack`, both modes |
+| Metal-only revision (release 1.4 target) | the same cells in the same places with the same masters, fill included; base layers, ports, pins, pin order, outline and clock tree kept | 0 cells added, removed, resized or moved; 0 changes in each kept item; 123 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 | sign-off `frozen`; `make gds-layers` |
+| `ID` | 0x4C43_0208 | read by the bench in the axi run; the patched netlist proved against the new RTL | bench; sign-off `equiv`, `rtl` |
+| Power on the workload | ≤ 47 mW | 45.92 mW at 115 MHz | sign-off `power`, `power_mw` |
+| Clock network power | ≤ 10 mW | 9.29 mW | sign-off `power`, `clock_power_mw` |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.522 ns (+0.521 ns) | sign-off `slack`, both modes |
 | Hold at the fast corner | slack ≥ 0 | +0.085 ns (+0.226 ns at slow) | sign-off `slack`, both modes |
 | AXI4-Lite clock and scan shift | 17.392 ns, 40 ns | met (shift setup +16.166 ns) | sign-off `slack` |
 | Block cycles without stall | ≤ 4,700 | 4,608 | bench `workload`, goal `bench_block_cycles` |
 | Die area | ≤ 2,411,200 um2 | 2,411,196 um2 (1,719.36 x 1,402.38 um, aspect 1.23) | goal `die_area_um2` |
 | Clock insertion delay, slow corner | ≤ 2.7 ns | 1.881 ns (`clk`), 1.536 ns (`aclk`) | `make insertion-delay` |
 | Clock insertion delay, fast corner | reported | 0.884 ns (`clk`), 0.659 ns (`aclk`) | `make insertion-delay` |
-| Port-register skew, slow corner | ≤ 0.5 ns (`clk`), ≤ 0.52 ns (`aclk`) | 0.365 ns, 0.272 ns | sign-off `clocks` |
+| Port-register skew, slow corner | ≤ 0.5 ns (`clk`), ≤ 0.52 ns (`aclk`) | 0.365 ns, 0.271 ns (0.272 ns) | sign-off `clocks` |
 | Clock slew at the typical corner | ≤ 150 ps | 81.0 ps | sign-off `clocks` |
 | Utilization (cells and macros over the core) | 54% | 53.4% placed, 54.9% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.10% (1.2 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
-| Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow; sign-off `placement` |
-| Tie cells (release target) | ≤ 8 loads each, within the plan's distance | 941 (4,688 in release 1.2); farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
-| Spare cells (release target) | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um | `make spares-report` |
+| Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow (release 1.3); sign-off `placement` |
+| Tie cells | ≤ 8 loads each, within the plan's distance | 941; farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
+| Spare cells | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um; 2 used by release 1.4 (group 53), after which 552 logic cells are over 150 um from an unused `nand2` or `a21oi` (farthest 217.3 um) | `make spares-report` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
-| Line and branch coverage | ≥ 90% | 99.6% and 99.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Line and branch coverage | ≥ 90% | open in release 1.4 on the locked resets line; 99.6% and 99.6% with the model's line (and in release 1.3) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | open in release 1.4 on the locked resets line; 30 of 30, 19 of 20 with the model's line (and in release 1.3) | sign-off `mutants` |
 | Timing models against flat timing | within 15 ps | passed at both corners | `make views` |
 
-## Release 1.3
+## Release 1.4
 
-Version 1.3 is the database of the `make signoff` run at `461055d`. It
-readies the block for changes after it is frozen in the chip, with the RTL,
-the ports, the outline, the bench and the sign-off configuration unchanged
-(`doc/plan.rst`, Ties and spares).
+Version 1.4 is the database of the `make signoff` run at `1b3bb2e`. It is
+release 1.3's final database with two spare cells of group 53 wired in by
+metal, so that `ID` reads 0x4C43_0208. The RTL differs from release 1.3's
+in that constant alone (`flow/rtl-1.4.diff`), and the cases in the four
+reads of `ID` in `axi.ops.hex`.
 
-- Tie cells are shared right after global placement, up to 8 loads each
-  within 40 um of a seed pin (25 um at the SRAM pins), so 941 tie cells
-  remain of 4,688.
-- 60 groups of spare cells are placed after detailed placement and fixed:
-  a scan flop, a `buf_8`, `nand2`, `inv`, `xor2`, `nor2`, `o21ai`,
-  `a21oi` and three tie cells each, all inputs tied low by the group's own
-  tie cells. They are named `spare_gNN_*` in the netlist and the views, and
-  shown green in the layout picture.
-- The input port buffer of `vis_ready`, whose loads lie beyond `u_lane1`
-  from its pin, is now a `buf_8`. The route detours 1,687 um round the SRAM
-  while placement estimated 508 um, and the repairs had left a `buf_2` at
-  351 fF. The path went from +0.183 to +1.001 ns.
+- The base variant builds release 1.3's database from release 1.3's RTL,
+  rebuilt by `make base-rtl` and checked against its hashes. In the release
+  run its DEF was identical to release 1.3's, and its own sign-off
+  (`make signoff-start`) gave the same value in each of its 78 figures.
+- `make patch-registers` found the two registers that the new RTL changes,
+  `rdata[8]` and `rdata[9]` of `u_axi_regs`, by sign-off's `equiv` on the
+  unpatched layout.
+- `make patch` applies `flow/patch_1.4.txt`: a spare `nand2` takes over a
+  gate of `rdata[8]`'s read mux without the `ID` decode, a spare `a21oi`
+  one of `rdata[9]`'s with it. It cuts five tie connections, makes two
+  nets, and adds 245.5 um of wire and 23 vias. It never places, and fails
+  if a cell moved, changed or appeared.
+- Sign-off's `frozen` check holds the base layers, ports, pins, pin order,
+  outline and clock tree of the start database. The masks that differ are
+  Metal1 to Metal5 and Via1 to Via4.
 
-That run took 86 min 25 s on this machine (15 cores of an AMD EPYC,
-47 GiB): the flow 45 min 10 s, beside another run's ECO and sign-off, the
-ECO 19 min 25 s, and sign-off with the project's own checks 21 min 50 s.
-Release 1.2's run took 79 min 12 s here (45:11, 11:51, 22:10).
+That run took 108 min 28 s on this machine (15 cores of an AMD EPYC,
+47 GiB): the flow 47 min 56 s, the ECO 19 min 48 s, the patch beside the
+start database's sign-off 10 min 26 s, and sign-off with the project's own
+checks 30 min 18 s. `signoff run signoff/lagcorr.toml --release` on the
+same database gave SIGNOFF FAIL (27 passed; the four open checks fail the
+release bars). `make drc-full` passed on the development database, whose
+DEF and GDS are those of the release (862 rules, no marker, 113 minutes on
+four cores).
 
-The same database passed `signoff run signoff/lagcorr.toml --release`
-(SIGNOFF PASS, 30 checks, 12 min 45 s).
+Release 1.3 (`461055d`) shared the tie cells (941 of 4,688), placed 60
+spare groups, and gave `vis_ready` a `buf_8` port buffer (`runs/r7-release-1.3.rst`).
 
 ## Hand-off views and releases
 
-`make views FLOW_VARIANT=base_eco` writes the hand-off set to
-`build/views/` after `make insertion-delay FLOW_VARIANT=base_eco` (both run
-inside `make signoff`):
+`make views FLOW_VARIANT=metal14` writes the hand-off set to
+`build/views/` after `make insertion-delay FLOW_VARIANT=metal14` (both run
+inside `make signoff`; release 1.3's variant was `base_eco`):
 
 | View | File |
 |---|---|
@@ -92,8 +112,8 @@ inside `make signoff`):
 | Insertion delay report | `insertion_delay.rpt` |
 
 `doc/integration.rst` tells chip integration how to place, power, clock and
-time the four instances from these views, what the spare cells are, and
-what the views were checked against.
+time the four instances from these views, what the spare cells are, what
+release 1.4 changes against 1.3, and what the views were checked against.
 
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
@@ -101,40 +121,61 @@ what the views were checked against.
 | 1.1 | `9eb194c` | SIGNOFF PASS, release bars passed, every own check passed | port buffers at their pins, so the models match flat timing; Metal5 estimated at its extracted capacitance |
 | 1.2 | `faacb06` | SIGNOFF PASS, release bars passed, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW (`runs/r6-release-1.2.rst`) |
 | 1.3 | `461055d` | SIGNOFF PASS, release bars passed, every own check passed | shared tie cells (941 of 4,688), 60 spare groups, `buf_8` at `vis_ready`; 45.92 mW, setup +0.521 ns |
+| 1.4 | `1b3bb2e` | SIGNOFF OPEN (the bench's resets run, coverage, mutants and gate-level simulation, on one locked case line); release bars failed on the same four; every own check passed | metal-only revision on release 1.3's base layers: `ID` version 2 by two spares of group 53 (`runs/r8-release-1.4.rst`) |
 
 Each release rebuilds from its own commit with the same command.
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the testbench; the
-full-size RTL (frozen at `087af6a`); the flow from synthesis to GDS with scan,
-a clock tree planned for power, shared tie cells, spare cells, and a scripted
-ECO that takes further rounds; every check of the sign-off command; the
-project's own scan-shift, four-state, insertion-delay, reset-domain, spares
-and view checks; the hand-off views (`make views`); the power targets of
-release 1.2 and the tie and spare targets of release 1.3.
+full-size RTL (frozen at `087af6a`, changed since only by release 1.4's
+`ID` constant); the flow from synthesis to GDS with scan, a clock tree
+planned for power, shared tie cells, spare cells, a scripted ECO that takes
+further rounds, and a scripted metal-only patch on the spares; every check
+of the sign-off command on release 1.3; the project's own scan-shift,
+four-state, insertion-delay, reset-domain, spares and view checks; the
+hand-off views (`make views`); the power targets of release 1.2, the tie
+and spare targets of release 1.3, and the metal-only targets of release
+1.4.
 
-Open: nothing in `signoff/pending`, and no own check fails. The kit's
-extra DRC rules are left out of the sign-off configuration, as a release of
-over 10,000 cells may; `make drc-full` ran them once on the database of
-release 1.3, with no marker (862 rules, 119 minutes on four cores). Known weaknesses, each in its
-record: in a trial run of release 1.3 (r13b, without the `vis_ready`
-change) the ECO's incremental global route ended with overflow over
-`u_lane1` and `u_lane2` (GRT-0116), for a reason not found; the other stream
-ports share the detour of `vis_ready` (26 port nets, all of the stream,
-route 1.6 to 1.9 mm at 2.2 to 4.6 times their bounding box, within every
-limit), which only a floorplan change would remove; tie cells at the SRAM pin rows are pushed up to 73 um
-from their pins by the legalizer, which the plan bounds at 80 um; the tree
-is finished after the builder by `flow/post_cts.tcl`, because the builder
-balances each clock alone and places its branch points without regard to
-the SRAM rows; the placement estimate reads those long clock branches at a
-third of their routed load, so the tree is judged at global route; a second
-ECO round estimates repaired nets from placement, because estimates from
-global routes stop there on RSZ-0074 for a reason not found; the flow's
-Metal5 value is a fit to this design's routes, and Metal2 and Metal4 stay at
-the platform's values, which read 30 to 50% above extraction (on the safe
-side); the survivors of the mutant draws are listed in
-`doc/verification.rst`.
+Open: four rows of `signoff/pending`, all on one line of the locked case
+file `tests/cases/resets.ops.hex` (line 184, the read of `ID` after
+`aresetn` rises), which expects 0x4C43_0108 while release 1.4 reads
+0x4C43_0208: the bench's resets run, coverage, mutants, and the resets run
+of the gate-level simulation on both netlists. They close once that file
+leaves the lock with the model's line; with that line the bench, coverage
+and mutants passed on a scratch copy. The release bars of release 1.4
+fail on them (`--release`: 27 passed, those four failed). `make cases-check` lists that line and fails on any
+other difference. No own check fails. The kit's extra DRC rules are left
+out of the sign-off configuration, as a release of over 10,000 cells may;
+`make drc-full` ran them once, on the development database of release 1.4
+whose DEF and GDS equal the release's, with no marker (862 rules, 113
+minutes on four cores).
+
+Known weaknesses, each in its record: the detailed router, started on a
+routed database, reworks about 55 nets that a patch did not touch (and
+drops the `TAPER` keyword of 63 clock nets), so a metal patch changes more
+wires than its own; every spare used leaves the logic round its group
+farther from an unused one of that kind (552 cells over 150 um after
+release 1.4); a spare flop's nearest `aclk` leaf is over 150 um away for 50
+of the 60 groups; in a trial run of release 1.3 (r13b, without the
+`vis_ready` change) the ECO's incremental global route ended with overflow
+over `u_lane1` and `u_lane2` (GRT-0116), for a reason not found, and it did
+not come back in release 1.4's runs; the other stream ports share the
+detour of `vis_ready` (26 port nets, all of the stream, route 1.6 to 1.9 mm
+at 2.2 to 4.6 times their bounding box, within every limit), which only a
+floorplan change would remove; tie cells at the SRAM pin rows are pushed
+up to 73 um from their pins by the legalizer, which the plan bounds at
+80 um; the tree is finished after the builder by `flow/post_cts.tcl`,
+because the builder balances each clock alone and places its branch points
+without regard to the SRAM rows; the placement estimate reads those long
+clock branches at a third of their routed load, so the tree is judged at
+global route; a second ECO round estimates repaired nets from placement,
+because estimates from global routes stop there on RSZ-0074 for a reason
+not found; the flow's Metal5 value is a fit to this design's routes, and
+Metal2 and Metal4 stay at the platform's values, which read 30 to 50% above
+extraction (on the safe side); the survivors of the mutant draws are listed
+in `doc/verification.rst`.
 
 ## Using the repository
 

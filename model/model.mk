@@ -24,20 +24,31 @@ model:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
-# regenerate elsewhere and compare with the committed cases. A locked case
-# may differ only in the lines listed with their reasons.
+# regenerate elsewhere and compare with the committed cases. A case line
+# may differ from the model only if it is listed with its reason (the list
+# holds none since release 1.4's resets case took the model's ID read).
+# Failing case: a copy of the committed cases with one line changed, the
+# resets case's read of ID back at release 1.3's 0x4C43_0108, must be refused.
 CASES_LISTED = tests/cases/locked_differences.txt
+CASES_BAD_LINE = 184
+CASES_BAD_WORD = 43040000000000004c43010800000000
 
 cases-check:
-	rm -rf $(VERIF_DIR)/cases
+	rm -rf $(VERIF_DIR)/cases $(VERIF_DIR)/cases_changed
 	$(PYTHON) tests/cases/generate.py --out $(VERIF_DIR)/cases
 	$(PYTHON) tests/cases/compare_cases.py $(VERIF_DIR)/cases tests/cases $(CASES_LISTED)
-	@echo "cases-check: expecting a failure with no line listed"
-	@if $(PYTHON) tests/cases/compare_cases.py $(VERIF_DIR)/cases tests/cases /dev/null > $(VERIF_DIR)/cases_unlisted.log; then \
-		echo "cases-check: FAIL, the comparison passed with no line listed"; exit 1; \
+	@echo "cases-check: expecting a failure on a changed line"
+	mkdir -p $(VERIF_DIR)/cases_changed
+	cp tests/cases/*.hex $(VERIF_DIR)/cases_changed/
+	sed -i '$(CASES_BAD_LINE)s/.*/$(CASES_BAD_WORD)/' $(VERIF_DIR)/cases_changed/resets.ops.hex
+	@if cmp -s tests/cases/resets.ops.hex $(VERIF_DIR)/cases_changed/resets.ops.hex; then \
+		echo "cases-check: FAIL, the changed copy equals the committed case"; exit 1; \
 	fi
-	@grep "^cases: FAIL" $(VERIF_DIR)/cases_unlisted.log
-	@echo "cases-check: the unlisted difference was refused"
+	@if $(PYTHON) tests/cases/compare_cases.py $(VERIF_DIR)/cases $(VERIF_DIR)/cases_changed $(CASES_LISTED) > $(VERIF_DIR)/cases_changed.log; then \
+		echo "cases-check: FAIL, the comparison passed with a changed line"; exit 1; \
+	fi
+	@grep "^cases: FAIL, resets.ops.hex line $(CASES_BAD_LINE) " $(VERIF_DIR)/cases_changed.log
+	@echo "cases-check: the changed line was refused"
 
 # one bench run under Verilator, for debugging
 $(SIM_DIR)/lagcorr_tb: tb/lagcorr_tb.sv $(wildcard rtl/*.v)

@@ -17,8 +17,12 @@ Release 1.4 changes only the version field of ``ID``, which reads
 0x4C43_0208 (interface description, Register map). It is built from release
 1.3's final database with two spare cells wired in by metal, and every cell
 of 1.3, fill included, keeps its place and master. To take 1.4 in place of
-1.3 you need the following (views of the ``make signoff`` run at
+1.3 you need the following (views of the ``make signoff`` run r14 at
 ``1b3bb2e`` against those of ``461055d``, ``runs/r8-release-1.4.rst``).
+Release 1.4 was signed off by the run r14s at ``c01f2d4``, whose DEF equals
+r14's byte for byte and whose GDS equals r14's but for the dates written into
+the file; its views are made from that database by the same commands, and
+were not compared file by file with r14's.
 
 .. list-table::
    :header-rows: 1

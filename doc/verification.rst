@@ -314,18 +314,17 @@ Coverage and the first draw of mutants come from ``signoff run
 signoff/lagcorr.toml --only mutants,coverage``, and the second draw from the
 same command with ``--seed 2``.
 
-From release 1.4, ``ID`` reads 0x4C43_0208. The model gives that value, and
-the cases follow it, except one line of ``resets.ops.hex``: the read of
-``ID`` just after ``aresetn`` rises still expects 0x4C43_0108, because that
-case file is locked. The resets run therefore fails on that read, on the RTL
-and on both netlists, and sign-off's coverage and mutant checks, which need
-every run to pass first, stop there too. These items stand open in
-``signoff/pending``, and ``make cases-check`` lists the one line
-(``tests/cases/locked_differences.txt``) and fails on any other difference.
-With the model's line in a scratch copy of the project, the bench passed 13
-of 13 runs, coverage was 99.6% of lines and of branches, and 30 of 30 and 19
-of 20 mutants were caught, as in the table below, which was measured on
-release 1.3's RTL.
+From release 1.4, ``ID`` reads 0x4C43_0208, and every case line is the
+model's, the reads of ``ID`` in ``axi.ops.hex`` and ``resets.ops.hex``
+included; ``make cases-check`` lists no line
+(``tests/cases/locked_differences.txt``) and fails on any difference. In the
+release run of release 1.4 (r14s at ``c01f2d4``, ``runs/r8-release-1.4.rst``)
+the bench passed 13 of 13 items, all nine runs, on the RTL, and gate-level
+simulation passed 18 of 18, the nine runs on the synthesized and on the
+final netlist (the resets run among them, from all four start states). The
+figures below were measured on that run.
+The ``--seed 2`` rows come from ``signoff run signoff/lagcorr.toml --only
+mutants,coverage --seed 2`` on the same commit.
 
 .. list-table::
    :header-rows: 1

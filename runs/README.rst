@@ -285,7 +285,7 @@ this table.
      - 0 (start database, sign-off ``drc``)
      - 54.9%
      - ``r8-release-1.4.rst``
-   * - release 1.4 (``make signoff``, clean checkout, and ``--release``)
+   * - r14, release 1.4 (``make signoff``, clean checkout, and ``--release``)
      - ``1b3bb2e``
      - GDS, full sign-off, SIGNOFF OPEN (bench, coverage, mutants, gatesim on the locked resets line); release bars failed on the same
      - 31,451
@@ -294,6 +294,28 @@ this table.
      - +0.085 (sign-off)
      - 0
      - 0 (sign-off ``drc``)
+     - 54.9%
+     - ``r8-release-1.4.rst``
+   * - r14 rebuilt (``make final``, ``make eco`` and ``make patch`` at 8 threads, no sign-off)
+     - ``1b3bb2e``
+     - GDS; every ``6_final.def`` equal to r14s's, every GDS equal but for its dates
+     - 31,451
+     -
+     -
+     -
+     -
+     -
+     - 54.9%
+     - ``r8-release-1.4.rst``
+   * - release 1.4 signed off, r14s (``make signoff``, clean checkout, and ``--release``)
+     - ``c01f2d4``
+     - GDS, full sign-off, SIGNOFF PASS; release bars passed (SIGNOFF PASS); database equal to r14's
+     - 31,451
+     - +0.522 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 0
+     - 0 (sign-off ``drc``); ``make drc-full`` not finished at this commit
      - 54.9%
      - ``r8-release-1.4.rst``
 

@@ -272,6 +272,232 @@ hierarchy. The kit's extra rules passed: 862 rules, 0 markers, 112 min 34 s
 on four cores. Running them again on the release database would have taken
 as long again, which the session could not hold.
 
+Release 1.4 signed off (r14s)
+-----------------------------
+
+The cases of ``c01f2d4`` take the model's read of ``ID`` in the resets case
+as well: line 184 of ``tests/cases/resets.ops.hex`` now expects
+``43040000000000004c43020800000000`` (0x4C43_0208), and every line of every
+case file equals the output of ``tests/cases/generate.py``.
+``tests/cases/locked_differences.txt`` lists no line and ``signoff/pending``
+holds no row. ``make cases-check`` passed with no line listed, and its
+failing case, a copy of the cases with that line set back to 0x4C43_0108,
+failed on it as expected (``cases: FAIL, resets.ops.hex line 184 is
+...4c430108..., the model gives ...4c430208...``). No RTL, model, bench,
+flow, patch or constraint file changed against ``1b3bb2e``; the commits in
+between change only the cases, ``signoff/pending``, the failing case of
+``make cases-check`` and documents.
+
+Resets run before the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized and final netlists had never run the resets case with the
+model's line. ``signoff run signoff/lagcorr.toml --only bench,gatesim -v -j 4
+-D flow_variant=metal14 --out build/signoff/resets21``, from a clean checkout
+of ``c01f2d4`` on the database of r14 rebuilt (below), gave:
+
+- ``bench``: 13 of 13 items, all nine runs, the resets run BENCH PASS on
+  the RTL;
+- ``gatesim``: 18 of 18 items, ``synth/test=resets`` and
+  ``final/test=resets`` passing from ``seed1``, ``seed2``, ``seed3`` and
+  ``ones``; 4 min 16 s.
+
+The same command with ``-j 6``, on r14's own database on the machine of r14,
+had given the same verdicts (13 of 13, 18 of 18) before a first attempt of
+this release run, which stopped when that machine was shut down. Its logs
+were lost with the machine, so this record rests on the run above.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff JOBS=10 FLOW_THREADS=8 ECO_THREADS=8 PATCH_THREADS=8
+RECORD=1``, run as one command in a clean checkout of ``c01f2d4`` with no
+``build/``, the thread counts of r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - Wall time, r14s
+     - Wall time, r14
+   * - Flow (release 1.3's base, 8 threads)
+     - 11:41:15
+     - 59 min 27 s
+     - 47 min 56 s
+   * - ECO (8 threads)
+     - 12:40:42
+     - 36 min 38 s
+     - 19 min 48 s
+   * - Patch (8 threads) beside the start database's sign-off (6 jobs)
+     - 13:17:20
+     - 18 min 32 s
+     - 10 min 26 s
+   * - Sign-off (10 jobs) and the project's own checks
+     - 13:35:52
+     - 51 min 57 s
+     - 30 min 18 s
+   * - Total (``make signoff``, exit 0)
+     -
+     - 166 min 34 s
+     - 108 min 28 s
+
+The machine is not r14's: 15 cores of an Intel Xeon at 2.00 GHz and 47 GiB,
+where r14 had an AMD EPYC. Beside the run it built r14's database again from
+``1b3bb2e`` (flow, ECO and patch at 8 threads each, 11:41 to 13:32), then ran
+the resets runs above, ``make drc-full`` (from 13:33), a layer comparison
+and a second mutant draw. Each stage shared the cores with one of these, so
+the wall times are longer than r14's and say nothing of the run alone.
+
+Sign-off gave **SIGNOFF PASS**: 30 checks passed, and ``rebuilt``,
+``levels``, ``faults`` and ``record`` did not apply (``record`` wrote 14
+figures to ``runs/signoff.csv``, which equals r14's byte for byte, so the
+file is unchanged). ``bench`` passed 13 of 13 items (all nine runs), ``gatesim`` 18 of 18,
+``coverage`` 3 of 3, ``mutants`` 2 of 2, ``frozen`` 6 of 6, ``equiv`` and
+``rtl`` 6 of 6 each. The start database's own sign-off (``make
+signoff-start``) gave SIGNOFF PARTIAL with its 23 checks passed, as in r14,
+and the 22 of its figures that the section Start database against release
+1.3 lists equal those there at the precision given.
+
+Every own check passed, each with its failing case failing as expected:
+scan shift (8 chains of 480, 479 and 174 flops; chain 3 bypassed),
+four-state (80 checks of 8 control outputs; ``s_axi_bvalid`` never reset),
+insertion delay (the limit of 0.5 ns), reset domains (``STATUS.STOPPED``
+from ``core_rst_n``), the spares report (two spares of group 53 used, 552
+logic cells beyond 150 um of an unused ``nand2`` or ``a21oi``; the four
+failing cases), ``make views`` with ``make views-fails`` (the standalone constraints
+against the block's own, the models against flat timing at both corners,
+four instances timed from the views), and ``make gds-layers`` with ``make
+gds-layers-case`` and ``make gds-layers-fails``. The layer report of the
+start database against the release is r14's, layer for layer: Metal1 to
+Metal5 and Via1 to Via4 differ, with the shape counts, XOR areas and
+polygons of the Masks section below, and 204 via placements added and 163
+removed in the top cell.
+
+``signoff run signoff/lagcorr.toml --release -j 6 -D flow_variant=metal14
+--out build/signoff/release`` on the same database, beside ``make
+drc-full``, gave **SIGNOFF PASS** under the release bars in 20 min 25 s:
+31 checks passed, ``record`` among them (16 of 16 items, ``runs/signoff.csv``
+against the run), and ``rebuilt``, ``levels`` and ``faults`` did not
+apply.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+In the release run, coverage was 99.636% of lines (547 of 549) and 99.638%
+of branches (275 of 276); the two lines not reached are the default arm of
+the case in ``rtl/axi_regs.v``, lines 219 and 220. ``mutants`` caught 30 of
+30 of all modules and 19 of 20 of the control logic, one drawn mutant set
+aside by the command's rule (a RAM's idle pins, unused reads, word order or
+scan mode) and redrawn. The survivor is the listed one of the first draw,
+``rtl/pass_scheduler.v:153``, the pass count of ``pass_scheduler`` never
+reset, and it stays listed (``doc/verification.rst``). ``signoff run
+signoff/lagcorr.toml --only mutants,coverage --seed 2 -v -j 4`` on the same
+commit gave 30 of 30 and 19 of 20, with the listed survivor of that draw,
+``rtl/sample_buffer.v:171``, the replay pass advancing under a frozen
+enable.
+
+``make drc-full`` was started on this run's database at 13:36:32, four
+jobs, beside the rest of the run. When this record was committed it had not
+finished: the extra rules of one deck part (``extra4``) were still running
+on one core after more than two hours. Its verdict on this database is
+therefore open here. Its earlier run on the development database p14b,
+whose DEF and GDS equal r14's, passed (section Release 1.4).
+
+The database is r14's
+~~~~~~~~~~~~~~~~~~~~~
+
+r14's own files were on the machine that was shut down, so r14's database
+was built again from ``1b3bb2e`` on this machine with the same command
+steps and thread counts (``make final``, ``make eco ECO_FROM=base
+ECO_VARIANT=base_eco``, ``make patch PATCH_FROM=base_eco
+PATCH_VARIANT=metal14``, 8 threads each). The release run's files were
+compared with it, and its figures with those that r14 recorded:
+
+- ``6_final.def`` of the base, the ECO and the ``metal14`` variant: the same
+  SHA-256 in both builds (``metal14``:
+  ``886fed35695f70197955796416a7f82b93d954fe60f94f1816a6e9ea426b1fad``).
+- ``6_final.gds``: the hashes of the files differ, because each GDS
+  carries the time at which it was written in its ``BGNLIB`` and ``BGNSTR``
+  records: the two ``metal14`` files differ in 1,320 bytes. Read record by
+  record with the dates of those 330 records set to zero, they are the same
+  in all 5,261,126 records (SHA-256
+  ``66a16191f6a23d45da3f666e66fd80742d476788124784371afc2b4d6a2b346b``), and
+  so are the two base and the two ECO files. The comparison was seen to report a difference on a copy with one
+  byte changed. It was a short Python reading of the stream, run by hand and
+  not kept as a check; its method is only what this paragraph says.
+- ``make gds-layers`` of r14 rebuilt against the release run: 34 of 34
+  layers the same (XOR 0 on each), no cell added or removed, device and
+  routing cells and their placements the same.
+- The layout picture, drawn by ``make picture`` from the release run's GDS
+  and spares report, equals r14's committed ``doc/layout.png`` byte for
+  byte.
+- ``runs/signoff.csv`` equals r14's byte for byte, and every figure below
+  equals r14's as recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - r14 (``1b3bb2e``)
+     - r14s (``c01f2d4``)
+   * - Verdict
+     - SIGNOFF OPEN (26 passed)
+     - SIGNOFF PASS (30 passed)
+   * - ``setup_slack_func_*``, slow / typ / fast
+     - +0.522 / +2.166 / +2.843 ns
+     - +0.522125 / +2.166062 / +2.842819 ns
+   * - ``hold_slack_func_*``, fast / typ / slow
+     - +0.085 / +0.139 / +0.226 ns
+     - +0.084815 / +0.139479 / +0.226415 ns
+   * - ``setup_slack_shift_*``, slow / typ / fast
+     - +16.166 / +17.642 / +18.469 ns
+     - +16.165673 / +17.641863 / +18.469155 ns
+   * - ``hold_slack_ns`` (shift, fast)
+     - 0.084809
+     - 0.084809
+   * - ``power_mw``; ``clock_power_mw``
+     - 45.9221; 9.29
+     - 45.9221; 9.2865
+   * - ``port_skew_ns``; ``clock_skew_ns``; ``clock_slew_ps``
+     - 0.365; 0.585; 81.0
+     - 0.36477; 0.58466; 80.975
+   * - ``ir_drop_mv``
+     - 1.196
+     - 1.196
+   * - ``placed_cells``; ``utilisation_pct``
+     - 31,451; 54.9
+     - 31,451; 54.925
+   * - ``wire_length_um``; ``vias``
+     - 1,846,698; 209,611
+     - 1,846,697.58; 209,611
+   * - ``cells_added``, ``removed``, ``resized``, ``moved``; ``nets_rerouted``
+     - 0, 0, 0, 0; 123
+     - 0, 0, 0, 0; 123
+   * - ``drc_violations``; ``router_violations``
+     - 0; 0
+     - 0; 0
+   * - ``bench_block_cycles``
+     - 4,608
+     - 4,608
+   * - ``lines_percent``; ``branches_percent``
+     - open (99.6; 99.6 on a scratch copy)
+     - 99.636; 99.638
+   * - ``mutants_percent``; ``control_mutants_percent``
+     - open (100; 95 on a scratch copy)
+     - 100; 95
+   * - Insertion delay, slow, ``clk`` mean / max; ``aclk``
+     - 1.538 / 1.881; 1.506 / 1.536 ns
+     - 1.538 / 1.881; 1.506 / 1.536 ns
+   * - Insertion delay, fast, ``clk``; ``aclk``
+     - 0.656 / 0.884; 0.646 / 0.659 ns
+     - 0.656 / 0.884; 0.646 / 0.659 ns
+
+r14's figures are as its record gives them, most to three decimals; the
+r14s column is read from ``build/signoff/lagcorr/report.json``. No figure
+differs where both give it. The verdicts differ only in the checks that
+need the resets case, whose one line changed.
+
 Start database against release 1.3
 ----------------------------------
 
@@ -432,6 +658,10 @@ where the router reworked its 55 other nets.
 Targets
 -------
 
+The table gives r14's figures. r14s, the signed-off run of the same
+database, gave each of them again, with SIGNOFF PASS (section Release 1.4
+signed off (r14s)).
+
 .. list-table::
    :header-rows: 1
 
@@ -537,20 +767,17 @@ Hold, func, fast corner: the same scan path as in release 1.3.
 What was not met or not checked
 -------------------------------
 
-- The release is not signed off. The locked case file
-  ``tests/cases/resets.ops.hex`` reads ``ID`` at line 184 and expects
-  0x4C43_0108. The model gives 0x4C43_0208 there, and every other line of
-  every case file is unchanged but the four reads in ``axi.ops.hex``. Until
-  that file leaves the lock with the model's line, the bench's resets run,
-  coverage, mutants and the resets runs of ``gatesim`` stay open, and the
-  release bars fail. With the model's line in a scratch copy of the project
-  (lock failing), the bench passed 13 of 13 runs, coverage was 99.6% of
-  lines and branches, and 30 of 30 and 19 of 20 mutants were caught. That
-  scratch run was of the bench, coverage and mutants only, not of
-  ``gatesim``.
-- ``make drc-full`` ran on the development database, shown identical to the
-  release's by its DEF and by a layer-by-layer comparison of the GDS, and
-  not on the release database itself.
+- r14 was not signed off: the locked case file ``tests/cases/resets.ops.hex``
+  read ``ID`` at line 184 and expected 0x4C43_0108, so the bench's resets
+  run, coverage, mutants and the resets runs of ``gatesim`` stayed open, and
+  its release bars failed. That file now holds the model's line, and r14s,
+  the same database, signed off (section Release 1.4 signed off (r14s)).
+- r14's own files went with the machine that was shut down. r14s was
+  compared with a rebuild of r14's database from ``1b3bb2e`` on this
+  machine and with the figures that r14 recorded, not with r14's files.
+- r14s's views were not compared file by file with r14's, which are lost.
+- ``make drc-full`` on r14s's database had not finished when this record
+  was committed (section Release 1.4 signed off (r14s)).
 - The detailed router reworked 55 nets that the patch did not touch and
   rewrote 63 clock nets without their ``TAPER`` keyword. Sign-off passed
   with them, and the clock figures moved by at most 1 ps, but a metal patch

@@ -13,29 +13,28 @@ and six SRAM macros (two single-port 256x64 sample buffers and four two-port
 
 ## Targets and results
 
-Release 1.3 (`461055d`) is the last release **signed off**: SIGNOFF PASS,
-the release bars and every own check passed (`runs/r7-release-1.3.rst`).
+Release 1.4 (`c01f2d4`) is the last release **signed off**. It is a
+metal-only revision of release 1.3 on its spare cells, and sets the version
+field of `ID` to 2 (`doc/plan.rst`, Metal-only changes). `make signoff
+JOBS=10 FLOW_THREADS=8 ECO_THREADS=8 PATCH_THREADS=8 RECORD=1`, run end to
+end as one command in a clean checkout of `c01f2d4` with `build/` empty
+(run r14s), gave **SIGNOFF PASS** with every one of the project's own
+checks passing, and `signoff run signoff/lagcorr.toml --release` on the
+same database passed the release bars. `signoff/pending` is empty.
 
-Release 1.4 is a metal-only revision of release 1.3 on its spare cells, and
-sets the version field of `ID` to 2 (`doc/plan.rst`, Metal-only changes).
-`make signoff JOBS=10 FLOW_THREADS=8 ECO_THREADS=8 PATCH_THREADS=8
-RECORD=1`, run end to end as one command in a clean checkout of `1b3bb2e`
-with `build/` empty, gave **SIGNOFF OPEN**. Every check passed but the
-bench's resets run and the three checks that need every run to pass
-(coverage, mutants, gate-level simulation), which stand in
-`signoff/pending`. They fail on one line of a locked case file, the read of
-`ID` just after `aresetn` rises, which still expects version 1. With the
-line as the model gives it, they pass (`doc/verification.rst`). Release 1.4
-is therefore not signed off until that case file leaves the lock. Every
-one of the project's own checks passed. The figures below are of that run
-(`runs/r8-release-1.4.rst`), with release 1.3's in brackets where they
-differ. Later commits change only documents, records and the layout
-picture.
+The database of r14s is that of r14, the run of the same command at
+`1b3bb2e`, which was SIGNOFF OPEN only on one line of a case file then
+locked, the read of `ID` just after `aresetn` rises. Its DEF is the same
+byte for byte, its GDS the same but for the dates written into the file,
+and each sign-off figure the same. The figures below are of r14s
+(`runs/r8-release-1.4.rst`, Release 1.4 signed off), with release 1.3's in
+brackets where they differ. Later commits change only documents and
+records.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Metal-only revision (release 1.4 target) | the same cells in the same places with the same masters, fill included; base layers, ports, pins, pin order, outline and clock tree kept | 0 cells added, removed, resized or moved; 0 changes in each kept item; 123 nets rerouted; masks Metal1 to Metal5 and Via1 to Via4 | sign-off `frozen`; `make gds-layers` |
-| `ID` | 0x4C43_0208 | read by the bench in the axi run; the patched netlist proved against the new RTL | bench; sign-off `equiv`, `rtl` |
+| `ID` | 0x4C43_0208 | read by the bench in the axi and resets runs, on the RTL and on both netlists; the patched netlist proved against the new RTL | bench, `gatesim`; sign-off `equiv`, `rtl` |
 | Power on the workload | ≤ 47 mW | 45.92 mW at 115 MHz | sign-off `power`, `power_mw` |
 | Clock network power | ≤ 10 mW | 9.29 mW | sign-off `power`, `clock_power_mw` |
 | Core clock, setup at the slow corner (1.08 V, 125 C) | 8.696 ns, slack ≥ 0 | +0.522 ns (+0.521 ns) | sign-off `slack`, both modes |
@@ -50,27 +49,30 @@ picture.
 | Utilization (cells and macros over the core) | 54% | 53.4% placed, 54.9% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.10% (1.2 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
+| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules: no marker on the development database of the same DEF and GDS, not finished on the release database at this commit | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
 | Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow (release 1.3); sign-off `placement` |
 | Tie cells | ≤ 8 loads each, within the plan's distance | 941; farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
 | Spare cells | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um; 2 used by release 1.4 (group 53), after which 552 logic cells are over 150 um from an unused `nand2` or `a21oi` (farthest 217.3 um) | `make spares-report` |
 | Scan chains | 8, flushed | 8 chains of 480, 479 and 174 flops pass | `make scan-shift` |
-| Line and branch coverage | ≥ 90% | open in release 1.4 on the locked resets line; 99.6% and 99.6% with the model's line (and in release 1.3) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | open in release 1.4 on the locked resets line; 30 of 30, 19 of 20 with the model's line (and in release 1.3) | sign-off `mutants` |
+| Line and branch coverage | ≥ 90% | 99.6% (547 of 549) and 99.6% (275 of 276) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the same with `--seed 2`); survivors listed in `doc/verification.rst` | sign-off `mutants` |
 | Timing models against flat timing | within 15 ps | passed at both corners | `make views` |
 
 ## Release 1.4
 
-Version 1.4 is the database of the `make signoff` run at `1b3bb2e`. It is
-release 1.3's final database with two spare cells of group 53 wired in by
-metal, so that `ID` reads 0x4C43_0208. The RTL differs from release 1.3's
-in that constant alone (`flow/rtl-1.4.diff`), and the cases in the four
-reads of `ID` in `axi.ops.hex`.
+Version 1.4 is the database of the `make signoff` run at `c01f2d4` (r14s),
+which equals that of the run at `1b3bb2e` (r14). It is release 1.3's final
+database with two spare cells of group 53 wired in by metal, so that `ID`
+reads 0x4C43_0208. The RTL differs from release 1.3's in that constant
+alone (`flow/rtl-1.4.diff`), and the cases in the four reads of `ID` in
+`axi.ops.hex` and the one in `resets.ops.hex`; every case line is now the
+model's.
 
 - The base variant builds release 1.3's database from release 1.3's RTL,
-  rebuilt by `make base-rtl` and checked against its hashes. In the release
-  run its DEF was identical to release 1.3's, and its own sign-off
-  (`make signoff-start`) gave the same value in each of its 78 figures.
+  rebuilt by `make base-rtl` and checked against its hashes. In r14 its DEF
+  was identical to release 1.3's, and its own sign-off (`make
+  signoff-start`) gave the same value in each of its 78 figures; r14s built
+  the same DEF again.
 - `make patch-registers` found the two registers that the new RTL changes,
   `rdata[8]` and `rdata[9]` of `u_axi_regs`, by sign-off's `equiv` on the
   unpatched layout.
@@ -83,14 +85,17 @@ reads of `ID` in `axi.ops.hex`.
   outline and clock tree of the start database. The masks that differ are
   Metal1 to Metal5 and Via1 to Via4.
 
-That run took 108 min 28 s on this machine (15 cores of an AMD EPYC,
-47 GiB): the flow 47 min 56 s, the ECO 19 min 48 s, the patch beside the
-start database's sign-off 10 min 26 s, and sign-off with the project's own
-checks 30 min 18 s. `signoff run signoff/lagcorr.toml --release` on the
-same database gave SIGNOFF FAIL (27 passed; the four open checks fail the
-release bars). `make drc-full` passed on the development database, whose
-DEF and GDS are those of the release (862 rules, no marker, 113 minutes on
-four cores).
+r14s took 166 min 34 s (15 cores of an Intel Xeon at 2.00 GHz, 47 GiB,
+shared with a rebuild of r14's database and `make drc-full`): the flow
+59 min 27 s, the ECO 36 min 38 s, the patch beside the start database's
+sign-off 18 min 32 s, and sign-off with the project's own checks 51 min
+57 s. r14 took 108 min 28 s on a machine of 15 AMD EPYC cores.
+`signoff run signoff/lagcorr.toml --release` on the same database gave
+SIGNOFF PASS (31 passed) in 20 min 25 s. `make drc-full` started on this
+run's database at 13:36 and had not finished when this commit was made; its
+earlier run, on the development database of release 1.4 whose DEF and GDS
+equal the release's, passed (862 rules, no marker, 113 minutes on four
+cores).
 
 Release 1.3 (`461055d`) shared the tie cells (941 of 4,688), placed 60
 spare groups, and gave `vis_ready` a `buf_8` port buffer (`runs/r7-release-1.3.rst`).
@@ -121,7 +126,7 @@ release 1.4 changes against 1.3, and what the views were checked against.
 | 1.1 | `9eb194c` | SIGNOFF PASS, release bars passed, every own check passed | port buffers at their pins, so the models match flat timing; Metal5 estimated at its extracted capacitance |
 | 1.2 | `faacb06` | SIGNOFF PASS, release bars passed, every own check passed | clock tree of `buf_4`, balanced between its groups; 46.06 mW, clock network 9.42 mW (`runs/r6-release-1.2.rst`) |
 | 1.3 | `461055d` | SIGNOFF PASS, release bars passed, every own check passed | shared tie cells (941 of 4,688), 60 spare groups, `buf_8` at `vis_ready`; 45.92 mW, setup +0.521 ns |
-| 1.4 | `1b3bb2e` | SIGNOFF OPEN (the bench's resets run, coverage, mutants and gate-level simulation, on one locked case line); release bars failed on the same four; every own check passed | metal-only revision on release 1.3's base layers: `ID` version 2 by two spares of group 53 (`runs/r8-release-1.4.rst`) |
+| 1.4 | `c01f2d4` | SIGNOFF PASS, release bars passed, every own check passed (r14s); the same database at `1b3bb2e` (r14) was SIGNOFF OPEN on one locked case line | metal-only revision on release 1.3's base layers: `ID` version 2 by two spares of group 53 (`runs/r8-release-1.4.rst`) |
 
 Each release rebuilds from its own commit with the same command.
 
@@ -132,25 +137,20 @@ full-size RTL (frozen at `087af6a`, changed since only by release 1.4's
 `ID` constant); the flow from synthesis to GDS with scan, a clock tree
 planned for power, shared tie cells, spare cells, a scripted ECO that takes
 further rounds, and a scripted metal-only patch on the spares; every check
-of the sign-off command on release 1.3; the project's own scan-shift,
+of the sign-off command on release 1.4; the project's own scan-shift,
 four-state, insertion-delay, reset-domain, spares and view checks; the
 hand-off views (`make views`); the power targets of release 1.2, the tie
 and spare targets of release 1.3, and the metal-only targets of release
 1.4.
 
-Open: four rows of `signoff/pending`, all on one line of the locked case
-file `tests/cases/resets.ops.hex` (line 184, the read of `ID` after
-`aresetn` rises), which expects 0x4C43_0108 while release 1.4 reads
-0x4C43_0208: the bench's resets run, coverage, mutants, and the resets run
-of the gate-level simulation on both netlists. They close once that file
-leaves the lock with the model's line; with that line the bench, coverage
-and mutants passed on a scratch copy. The release bars of release 1.4
-fail on them (`--release`: 27 passed, those four failed). `make cases-check` lists that line and fails on any
-other difference. No own check fails. The kit's extra DRC rules are left
-out of the sign-off configuration, as a release of over 10,000 cells may;
-`make drc-full` ran them once, on the development database of release 1.4
-whose DEF and GDS equal the release's, with no marker (862 rules, 113
-minutes on four cores).
+Open: no sign-off item; `signoff/pending` holds no row, and no own check
+fails. `make cases-check` lists no line: every case line is the model's.
+The kit's extra DRC rules are left out of the sign-off configuration, as a
+release of over 10,000 cells may. `make drc-full`
+runs them once on the release database of r14s; it had not finished when
+this commit was made, so its verdict on that database is open. Its earlier
+run, on the development database of release 1.4 whose DEF and GDS equal
+the release's, found no marker (862 rules, 113 minutes on four cores).
 
 Known weaknesses, each in its record: the detailed router, started on a
 routed database, reworks about 55 nets that a patch did not touch (and
@@ -218,7 +218,7 @@ once on a bad input kept under `tests/cases/`.
 | `make model` | the reference model's hand-worked values | a wrong expected value |
 | `make reset-domains` | no register read by the other clock has an asynchronous reset (review row 9) | `make reset-domains-fails` (`STATUS.STOPPED` reset from `core_rst_n`) |
 | `make spares-report` | every logic cell within 150 um of a spare group; every spare fixed; an unused spare tied low by its group and unloaded, a used one driven on every input and loaded; every tie cell at most 8 loads, within 60 um (cell pins) and 80 um (SRAM pins) | `make spares-report-fails` (the group nearest the core's middle removed; five faulty uses of group 53's spares; a group without its `nand2`; no insertion-delay timing) |
-| `make cases-check` | the committed cases equal the model's, but the lines listed in `tests/cases/locked_differences.txt` | the same comparison with no line listed |
+| `make cases-check` | the committed cases equal the model's, but the lines listed in `tests/cases/locked_differences.txt` (none) | a copy of the cases with line 184 of `resets.ops.hex` set back to 0x4C43_0108 |
 | `make gds-layers` | a report, not a check: the layers that differ between two GDS files | `make gds-layers-case` (a Metal3 square added and a Via2 cut removed: exactly those two layers), `make gds-layers-fails` (a missing, a truncated and a renamed file) |
 | `make views` | the standalone constraints against the block's own, the models against flat timing, four instances timed from the views | `make views-fails` (a missing budget, the wrong corner, a late output, swapped pins, an insertion report without the register mean) |
 

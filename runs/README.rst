@@ -315,7 +315,7 @@ this table.
      - 0
      - +0.085 (sign-off)
      - 0
-     - 0 (sign-off ``drc``); ``make drc-full`` not finished at this commit
+     - 0 (sign-off ``drc``; ``make drc-full``, 862 rules)
      - 54.9%
      - ``r8-release-1.4.rst``
 

@@ -397,12 +397,13 @@ commit gave 30 of 30 and 19 of 20, with the listed survivor of that draw,
 ``rtl/sample_buffer.v:171``, the replay pass advancing under a frozen
 enable.
 
-``make drc-full`` was started on this run's database at 13:36:32, four
-jobs, beside the rest of the run. When this record was committed it had not
-finished: the extra rules of one deck part (``extra4``) were still running
-on one core after more than two hours. Its verdict on this database is
-therefore open here. Its earlier run on the development database p14b,
-whose DEF and GDS equal r14's, passed (section Release 1.4).
+``make drc-full`` ran once on this run's database, from 13:36:32 with four
+jobs, beside the rest of the run, and passed: 862 rules of the kit's deck,
+0 markers (``drc_violations`` 0), 0 shapes of the database missing from the
+GDS and 0 cells differing, in 161 min 57 s (the check 9,712 s). One part of
+the deck (``extra4``) ran on one core from 13:43 to about 16:18; the other
+parts had ended by 15:20. The command notes that the two SRAM macros are
+black boxes, not checked inside, and that density was not checked.
 
 The database is r14's
 ~~~~~~~~~~~~~~~~~~~~~
@@ -776,8 +777,8 @@ What was not met or not checked
   compared with a rebuild of r14's database from ``1b3bb2e`` on this
   machine and with the figures that r14 recorded, not with r14's files.
 - r14s's views were not compared file by file with r14's, which are lost.
-- ``make drc-full`` on r14s's database had not finished when this record
-  was committed (section Release 1.4 signed off (r14s)).
+- Density is not checked by ``make drc-full``, and the SRAM macros are
+  black boxes to it, as the sign-off command notes.
 - The detailed router reworked 55 nets that the patch did not touch and
   rewrote 63 clock nets without their ``TAPER`` keyword. Sign-off passed
   with them, and the clock figures moved by at most 1 ps, but a metal patch

@@ -49,7 +49,7 @@ records.
 | Utilization (cells and macros over the core) | 54% | 53.4% placed, 54.9% final | flow at placement; sign-off `placement` |
 | Static IR drop per rail | ≤ 3% | 0.10% (1.2 mV) | sign-off `ir` |
 | Slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
-| DRC, LVS, antennas, routing | clean | clean; the kit's extra DRC rules: no marker on the development database of the same DEF and GDS, not finished on the release database at this commit | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
+| DRC, LVS, antennas, routing | clean | clean, and no marker from the kit's extra DRC rules on the release database | sign-off `drc`, `lvs`, `antenna`, `routing`; `make drc-full` |
 | Cells as placed | about 29,000 | 28,317 without spares, 28,977 with them; 31,451 final | flow (release 1.3); sign-off `placement` |
 | Tie cells | ≤ 8 loads each, within the plan's distance | 941; farthest load 55.3 um (cell pin, bound 60) and 73.2 um (SRAM pin, bound 80) | `make spares-report` |
 | Spare cells | every logic cell ≤ 150 um from a group; about 1 to 2% of the cell area | 60 groups of 11, 660 cells, 1.94% of the cell area; farthest logic cell 143.3 um; 2 used by release 1.4 (group 53), after which 552 logic cells are over 150 um from an unused `nand2` or `a21oi` (farthest 217.3 um) | `make spares-report` |
@@ -91,11 +91,9 @@ shared with a rebuild of r14's database and `make drc-full`): the flow
 sign-off 18 min 32 s, and sign-off with the project's own checks 51 min
 57 s. r14 took 108 min 28 s on a machine of 15 AMD EPYC cores.
 `signoff run signoff/lagcorr.toml --release` on the same database gave
-SIGNOFF PASS (31 passed) in 20 min 25 s. `make drc-full` started on this
-run's database at 13:36 and had not finished when this commit was made; its
-earlier run, on the development database of release 1.4 whose DEF and GDS
-equal the release's, passed (862 rules, no marker, 113 minutes on four
-cores).
+SIGNOFF PASS (31 passed) in 20 min 25 s. `make drc-full` on r14s's
+database passed: 862 rules, no marker, 161 min 57 s on four jobs, beside the
+rest of the run.
 
 Release 1.3 (`461055d`) shared the tie cells (941 of 4,688), placed 60
 spare groups, and gave `vis_ready` a `buf_8` port buffer (`runs/r7-release-1.3.rst`).
@@ -146,11 +144,10 @@ and spare targets of release 1.3, and the metal-only targets of release
 Open: no sign-off item; `signoff/pending` holds no row, and no own check
 fails. `make cases-check` lists no line: every case line is the model's.
 The kit's extra DRC rules are left out of the sign-off configuration, as a
-release of over 10,000 cells may. `make drc-full`
-runs them once on the release database of r14s; it had not finished when
-this commit was made, so its verdict on that database is open. Its earlier
-run, on the development database of release 1.4 whose DEF and GDS equal
-the release's, found no marker (862 rules, 113 minutes on four cores).
+release of over 10,000 cells may; `make drc-full` ran them once on r14s's
+database, with no marker (862 rules, 161 min 57 s on four jobs). The two
+SRAM macros are black boxes to the rules, and density is not checked, as
+the sign-off command notes.
 
 Known weaknesses, each in its record: the detailed router, started on a
 routed database, reworks about 55 nets that a patch did not touch (and

@@ -428,8 +428,9 @@ apart as follows.
 * ``STOPPED``: processing stopped at the end of an integration because of
   ``STOP_AT_END``. Cleared by a ``CTRL`` write with ``RUN`` at 1.
 * ``CORE_READY``: the core is out of reset. It rises at the edge at which
-  the core can first take a push (see Resets), so ``STATUS`` reads 0x01
-  while ``rst_n`` is asserted and 0x11 once an idle core is out of reset.
+  the core can first take a push, and falls at the first ``clk`` edge after
+  ``rst_n`` falls (see Resets). ``STATUS`` reads 0x11 once an idle core is
+  out of reset.
 * ``EMITTING``: a frame has started and its last word has not been
   transferred. It stays 1 when a new frame starts before the previous one's
   last word has left.
@@ -470,10 +471,13 @@ high while the slave is idle and has not yet taken that channel, so the
 address and data may come in either order or together. ``ARREADY`` is high
 while the slave is idle and holds neither half of a write. When a complete
 write and a read address are both present at one ``aclk`` edge, the write is
-served first, then the read. A read and a write of one register therefore
-return the value after the write. A read address that arrives at the same
-edge as only one half of a write is served first, and the write waits for its
-other half. ``BVALID`` and ``RVALID`` hold until ``BREADY`` or ``RREADY``.
+served first, then the read. The read is then answered as if its request
+completed at the edge of the ``BREADY`` handshake, so ``RVALID`` rises at
+the first ``aclk`` edge after that edge. A read and a write of one register
+therefore return the value after the write. A read address that arrives at
+the same edge as only one half of a write is served first, and the write
+waits for its other half. ``BVALID`` and ``RVALID`` hold until ``BREADY``
+or ``RREADY``.
 
 A write to a read-only register (``ID``, ``STATUS``, the counts) answers OKAY
 and changes nothing. A ``CTRL`` write whose ``WSTRB[0]`` is 0 is no write: it
@@ -505,8 +509,10 @@ Resets
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer of its own clock. In ``test_mode`` the synchronizers
-are bypassed, so each domain is in reset exactly while its pin is low, and the
-first edge of its clock after the pin rises takes a push or a handshake.
+are bypassed, so the first edge of each clock after its reset pin rises takes
+a push or a handshake. In ``test_mode``, hold each reset low across at least
+one rising edge of its own clock, because part of each domain is reset only
+at that edge and a shorter pulse leaves it as it was.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +523,11 @@ first edge of its clock after the pin rises takes a push or a handshake.
    * - ``rst_n``
      - Pushes are ignored, ``vis_valid``, ``vis_data`` and ``vis_last`` are
        0 from the assertion on, window accesses answer SLVERR, and
-       ``STATUS`` reads 0x01. The AXI4-Lite slave keeps running
+       ``STATUS`` reads 0x01. The core's registers that the register side
+       reads (``STATUS``, ``IRQ_STATUS`` and the counts) take their reset
+       values at the first ``clk`` edge after ``rst_n`` falls, so an access
+       answered at that edge, and ``irq`` registered at it, see the values
+       from before. The AXI4-Lite slave keeps running
      - The third ``clk`` edge after ``rst_n`` rises takes a push. A window
        access is served once ``CORE_READY`` reads 1
    * - ``aresetn``
@@ -532,9 +542,10 @@ first edge of its clock after the pin rises takes a push or a handshake.
 A core reset during an emission ends the frame at once, without
 ``vis_last``. The next frame is whole. A core reset clears the counts,
 ``STATUS`` and ``IRQ_STATUS``, and the next block that starts is the first of
-an integration with nothing to emit. A core reset leaves the register side,
-including ``CTRL.RUN``, as it was, so the core starts again at the next frame
-start if ``RUN`` is 1.
+an integration with nothing to emit. The lane words are undefined after a
+core reset until a block or a window write writes them. A core reset leaves
+the register side, including ``CTRL.RUN``, as it was, so the core starts
+again at the next frame start if ``RUN`` is 1.
 
 A window access that a core reset cuts answers SLVERR by the rule given in
 The window. One in flight when ``aresetn`` is asserted is abandoned with the
@@ -556,7 +567,9 @@ Requests that meet
    * - ``IRQ_STATUS`` write-1-to-clear and a new event in one ``clk``
      - The event wins; the bit stays 1
    * - Window access and emission
-     - Cannot meet: the window needs ``RUN`` at 0 and ``IDLE``
+     - Can meet at the end of a frame, when ``IDLE`` rises while words are
+       still held at the output (``EMITTING`` at 1). The access is served,
+       and the held words leave with the totals read before it
    * - Window access and a block start
      - Cannot meet: no block starts while ``RUN`` is 0
    * - ``RESTART`` and ``STOP_AT_END`` together

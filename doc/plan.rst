@@ -34,7 +34,7 @@ Sizes
      - 256 samples
      - One sample buffer word holds one sample time of all receivers
    * - ``TILE_ROWS``
-     - 8
+     - 8, the only value that the RTL supports
      - Chosen from the placed cell count (see Size)
    * - Tile columns
      - 8

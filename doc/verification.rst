@@ -453,7 +453,8 @@ follows:
   fourth ``clk`` edge. It must answer OKAY four ``aclk`` edges after the
   request. Its data are not compared, because nothing keeps the lanes across
   a core reset.
-* ``STATUS`` reads 0x01 while ``rst_n`` is asserted. The errors run reads it
+* ``STATUS`` reads 0x01 in a core reset, in a read answered after the first
+  ``clk`` edge that follows the fall of ``rst_n``. The errors run reads it
   during the reset that cuts a block being pushed, and the resets run during
   the resets at word 1,000 of a frame, in the last unload of a block and in
   ``test_mode``. The axi run reads 0x11 among the reset values.
